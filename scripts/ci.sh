@@ -52,7 +52,7 @@ collect model model_bad tile_bench top_bench tile_flow
 step tile_mutants signoff_only signoff/clutter_tile.toml mutants build/ci/tile_mutants
 step top_mutants signoff_only signoff/clutter_gen.toml mutants build/ci/top_mutants
 step tile_check_bad scripts/selftest_tile_check.sh
-step top_early bash -c 'make tile-abstract top-early top-check && scripts/selftest_top_check.sh'
+step top_early bash -c 'make tile-abstract TILE_VIEW_STAGE=3_place && make top-early top-check && scripts/selftest_top_check.sh'
 collect tile_mutants top_mutants tile_check_bad top_early
 
 echo

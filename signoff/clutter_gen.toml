@@ -12,9 +12,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# routed database and GDS come with the routing stages
 [files]
 synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +25,11 @@ sdc = ["flow/constraints/clutter_gen.sdc"]
 name = "shift"
 sdc = ["flow/constraints/clutter_gen.sdc"]
 
-# the tile's views, from its placed database until the tile is routed
+# the routed tile, its views and its own sign-off run
 [[macro]]
 name = "clutter_tile"
+gds = "build/tile/6_final.gds"
+report = "build/signoff_tile_full/report.json"
 lef = "build/tile/abstract/clutter_tile.lef"
 lib = { slow = "build/tile/abstract/clutter_tile_slow.lib", typical = "build/tile/abstract/clutter_tile_typ.lib", fast = "build/tile/abstract/clutter_tile_fast.lib" }
 

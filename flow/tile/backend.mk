@@ -48,8 +48,17 @@ tile-eco: $(TILE_BUILD)/5_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 
-tile-signoff: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
-	signoff run signoff/$(TILE_DESIGN).toml --out $(TILE_SIGNOFF_OUT) -j $(TILE_SIGNOFF_CORES)
+tile-signoff: $(TILE_SIGNOFF_OUT)/report.json
+	python3 scripts/verdict.py $<
+
+# Sign-off run
+# A run that fails still leaves its report and its extraction, which the
+# tile's views are written from, so the verdict is judged by the targets that
+# read the report.
+$(TILE_SIGNOFF_OUT)/report.json: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(TILE_RTL) \
+		signoff/$(TILE_DESIGN).toml signoff/$(TILE_DESIGN).limits.toml
+	-signoff run signoff/$(TILE_DESIGN).toml --out $(TILE_SIGNOFF_OUT) -j $(TILE_SIGNOFF_CORES)
+	@test -f $@
 
 # Stamps with settings
 # These stamps also hold their stage's own settings, so that a change to one
