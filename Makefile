@@ -81,6 +81,24 @@ $(TILE_BUILD)/abstract/$(TILE_DESIGN).lef: $(TILE_STAMPS)/abstract.sha
 # Top level flow
 -include flow/top/top.mk
 -include flow/tile/backend.mk
+-include flow/checks.mk
+
+# Top sign-off
+TOP_SIGNOFF_OUT ?= build/signoff_top_full
+TOP_SIGNOFF_CORES ?= 8
+
+.PHONY: top-signoff signoff
+top-signoff: $(TOP_SIGNOFF_OUT)/report.json
+	python3 scripts/verdict.py $<
+
+$(TOP_SIGNOFF_OUT)/report.json: build/top/6_final.odb build/top/6_final.gds $(TILE_SIGNOFF_OUT)/report.json \
+		$(wildcard rtl/*.sv) signoff/clutter_gen.toml signoff/clutter_gen.limits.toml
+	-signoff run signoff/clutter_gen.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_CORES)
+	@test -f $@
+
+# Full build and sign-off of both levels with the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # Landing checks
 .PHONY: ci
