@@ -46,7 +46,8 @@ step model_bad scripts/selftest_model_check.sh
 step tile_bench signoff_only signoff/clutter_tile.toml lock,design,bench build/ci/tile_bench
 step top_bench signoff_only signoff/clutter_gen.toml lock,design,bench build/ci/top_bench
 step tile_flow bash -c 'make tile-place tile-check tile-early'
-collect model model_bad tile_bench top_bench tile_flow
+step four_state bash -c 'make -s four-state && make -s selftest-four-state'
+collect model model_bad tile_bench top_bench tile_flow four_state
 
 # group 2: mutants of both levels, the tile check on bad inputs and the top's early run
 step tile_mutants signoff_only signoff/clutter_tile.toml mutants build/ci/tile_mutants

@@ -4,7 +4,7 @@ set max_insertion 5.1
 set max_skew 0.7
 set max_tile_spread 0.05
 set sram_lead 0.3
-set sram_lead_tolerance 0.1
+set sram_lead_tolerance 0.05
 set max_after_mean 0.2
 set checked_corner slow
 
@@ -16,7 +16,7 @@ if {[info exists ::env(TOP_CLOCK_SPEF_SLOW)]} {
   read_spef -corner slow $::env(TOP_CLOCK_SPEF_SLOW)
   read_spef -corner fast $::env(TOP_CLOCK_SPEF_FAST)
 } else {
-  set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
+  source $::env(TOP_SCRIPTS)/wire_rc.tcl
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
@@ -203,7 +203,7 @@ check "tile clock pin spread" [expr {$spread <= $max_tile_spread}] [format "%.3f
 set low [tcl::mathfunc::min {*}$leads]
 set high [tcl::mathfunc::max {*}$leads]
 check "SRAM clock lead" [expr {$low >= $sram_lead - $sram_lead_tolerance && $high <= $sram_lead + $sram_lead_tolerance}] \
-  [format "%.3f to %.3f ns, %.1f +- %.1f" $low $high $sram_lead $sram_lead_tolerance]
+  [format "%.3f to %.3f ns, %.2f +- %.2f" $low $high $sram_lead $sram_lead_tolerance]
 check "registers after the mean" [expr {$after_mean <= $max_after_mean}] [format "%.3f ns, at most %.1f" $after_mean $max_after_mean]
 
 if {$failures} {

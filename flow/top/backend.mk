@@ -24,14 +24,25 @@ export TOP_CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_
 export TOP_CLOCK_TAP_CELL = sg13g2_buf_16
 export TOP_CLOCK_TAP_DELAY = 0.15
 export TOP_CLOCK_WIRE_DELAY = 0.0004
+export TOP_CLOCK_TRIM_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 \
+	sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export TOP_CLOCK_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export TOP_SRAM_LEAD = 0.3
 export TOP_CLOCK_LAYERS = Metal4-Metal5
-export TOP_CLOCK_RC_LAYER = Metal4
 
 # timing repair
 export TOP_SETUP_MARGIN = 0.05
 export TOP_HOLD_MARGIN = 0.03
 export TOP_HOLD_BUFFER_PERCENT = 8
+export TOP_SLEW_MARGIN = 20
+export TOP_CAP_MARGIN = 20
+
+# repair on extracted parasitics
+# The flow extracts as sign-off does, corner by corner, so what is left is the
+# reroute of the touched nets: 50 ps on setup and hold cover it.
+export TOP_ECO_SETUP_MARGIN = 0.05
+export TOP_ECO_HOLD_MARGIN = 0.05
+TOP_ECO_ROUNDS = 3
 
 # routing
 export TOP_DIODE_CELL = sg13g2_antennanp
@@ -50,26 +61,37 @@ TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g
 
 TOP_CTS_SETTINGS = $(foreach name,TILE_LATENCY_SLOW TILE_LATENCY_FAST TILE_CLOCK_LOAD CLOCK_ROOT_CELL CLOCK_TRUNK_CELL \
 	CLOCK_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_DELAY_CELLS CLOCK_TAP_CELL \
-	CLOCK_TAP_DELAY CLOCK_WIRE_DELAY SRAM_LEAD CLOCK_LAYERS CLOCK_RC_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE,"$(name)=$(TOP_$(name))")
+	CLOCK_TAP_DELAY CLOCK_WIRE_DELAY CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SRAM_LEAD CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN \
+	HOLD_BUFFER_PERCENT DONT_USE,"$(name)=$(TOP_$(name))")
 TOP_ROUTE_SETTINGS = $(foreach name,MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 DIODE_CELL \
-	ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_MIN_SETUP ROUTE_MIN_HOLD SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,"$(name)=$(TOP_$(name))")
+	ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_MIN_SETUP ROUTE_MIN_HOLD SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
+	SLEW_MARGIN CAP_MARGIN ROUTE_THREADS,"$(name)=$(TOP_$(name))")
+TOP_ECO_SETTINGS = $(foreach name,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS SLEW_MARGIN CAP_MARGIN HOLD_BUFFER_PERCENT \
+	CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SRAM_LEAD,"$(name)=$(TOP_$(name))")
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
 # stage keys
-$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top/cts.tcl \
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/cts.tcl \
 		flow/checks/clock_report.tcl top-always
 	$(call top_key,$(TOP_CTS_SETTINGS),$(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB))
 
-$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top/route.tcl top-always
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
+		flow/top/route.tcl top-always
 	$(call top_key,$(TOP_ROUTE_SETTINGS))
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/finish.tcl top-always
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
+		flow/top/eco.tcl top-always
+	$(call top_key,$(TOP_ECO_SETTINGS))
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
+		flow/checks/clock_report.tcl top-always
 	$(call top_key,)
 
 $(TOP_KEYS)/gds.key: $(TOP_KEYS)/final.key top-always
@@ -93,17 +115,34 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_KEYS)/cts.key | $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_KEYS)/route.key | $(TOP_BUILD)/4_cts.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	time TOP_CTS_ODB=$(TOP_BUILD)/4_cts.odb TOP_GRT_ODB=$(TOP_BUILD)/5_1_grt.odb TOP_ROUTE_ODB=$@.partial \
-		TOP_ROUTE_GUIDES=$(TOP_BUILD)/5_route.guide $(TOP_BACKEND_ENV) \
+		TOP_ROUTE_GUIDES=$(TOP_BUILD)/5_route.guide TOP_ROUTE_SPEF=$(abspath $(TOP_BUILD))/5_route $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_LOGS)/5_route.log
 	mv $@.partial $@
 
-# final database, netlist, parasitics, grid and timing reports
-$(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_BUILD)/5_route.odb
+# repair rounds on extracted parasitics
+# Each round repairs on the extraction of the last routing, reroutes what it
+# touched and extracts again. The rounds stop once setup and hold are met;
+# an open result is kept, and its log says so.
+$(TOP_BUILD)/5_eco.odb: $(TOP_KEYS)/eco.key | $(TOP_BUILD)/5_route.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	time TOP_ROUTE_ODB=$(TOP_BUILD)/5_route.odb TOP_FINAL=$(abspath $(TOP_BUILD))/6_final $(TOP_BACKEND_ENV) \
+	rm -f $(TOP_BUILD)/5_eco_*
+	input=$(abspath $(TOP_BUILD))/5_route; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+		output=$(abspath $(TOP_BUILD))/5_eco_$$round; \
+		time TOP_ECO_INPUT=$$input TOP_ECO_OUTPUT=$$output TOP_ECO_ROUND=$$round $(TOP_BACKEND_ENV) \
+			$(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/5_eco_$$round.log || exit 1; \
+		input=$$output; \
+		if grep -q "^ECO closed" $(TOP_LOGS)/5_eco_$$round.log; then break; fi; \
+	done; \
+	cp $$input.odb $@
+
+# final database, netlist, parasitics, grid and timing reports
+$(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_BUILD)/5_eco.odb
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	time TOP_ECO_ODB=$(TOP_BUILD)/5_eco.odb TOP_FINAL=$(abspath $(TOP_BUILD))/6_final $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/top/finish.tcl 2>&1 | tee $(TOP_LOGS)/6_final.log
-	TOP_CLOCK_ODB=$(TOP_BUILD)/6_final.odb TOP_CLOCK_SPEF_SLOW=$(TOP_BUILD)/6_final.spef \
-		TOP_CLOCK_SPEF_FAST=$(TOP_BUILD)/6_final.spef $(TOP_BACKEND_ENV) \
+	TOP_CLOCK_ODB=$(TOP_BUILD)/6_final.odb TOP_CLOCK_SPEF_SLOW=$(TOP_BUILD)/6_final_slow.spef \
+		TOP_CLOCK_SPEF_FAST=$(TOP_BUILD)/6_final_fast.spef $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/checks/clock_report.tcl 2>&1 | tee $(TOP_REPORTS)/clock_final.txt
 
 # GDS with the SRAMs and the routed tile merged in

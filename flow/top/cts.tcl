@@ -77,7 +77,7 @@ set_dont_use $::env(TOP_DONT_USE)
 # With the platform's clock wire RC, the balanced tree came out up to 0.3 ns
 # earlier and 0.25 ns wider after routing.
 set_routing_layers -signal Metal2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
-set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
+source $::env(TOP_SCRIPTS)/wire_rc.tcl
 set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
@@ -302,7 +302,7 @@ foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
 set tile_clock_pins [lmap entry $pins_by_x {get_pins "[[[lindex $entry 1] getInst] getName]/clk"}]
 
 proc report_arrivals {title} {
-  global register_pins tile_clock_pins gated
+  global register_pins tile_clock_pins gated sram_pins
   puts $title
   foreach corner {slow fast} {
     puts [format "  %s: register mean %.3f ns over %d, tile pins %s" $corner [mean_arrival $register_pins $corner] \
@@ -310,6 +310,13 @@ proc report_arrivals {title} {
     dict for {name pins} $gated {
       puts [format "    behind %s: %d registers at %.3f ns" $name [llength $pins] [mean_arrival $pins $corner]]
     }
+    set register_mean [mean_arrival $register_pins $corner]
+    set leads {}
+    foreach iterm $sram_pins {
+      set time [arrival [get_pins [[$iterm getInst] getName]/A_CLK] $corner]
+      lappend leads [expr {$time eq "" ? "-" : [format %.3f [expr {$register_mean - $time}]]}]
+    }
+    puts "    SRAM leads: $leads"
   }
 }
 report_arrivals "Arrivals of the built trees"
@@ -391,6 +398,55 @@ foreach inst [$block getInsts] {
   lappend taps [list [arrival [get_pins [$inst getName]/X] slow] $inst]
 }
 
+# Delay cells and the tap buffer in front of a clock pin, nearest first
+proc chain_of {iterm} {
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {(^|/)clock_(lag|tap)_|^clock_[a-z]+_delay_} [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+}
+
+# Fine trim
+# A chain of whole delay cells lands up to one cell's delay (about 0.1 ns at
+# slow) off its target. Each cell of the chain then tries the sizes below in
+# place, and keeps the one that brings the probes closest to the target. The
+# tap buffer drives a long wire, so it keeps to strong buffers.
+proc trim_chain {chain target probes} {
+  set miss [expr {[mean_arrival $probes slow] - $target}]
+  foreach pass {1 2} {
+    foreach inst $chain {
+      set sizes $::env(TOP_CLOCK_TRIM_CELLS)
+      if {[string match *clock_tap_* [$inst getName]]} {
+        set sizes $::env(TOP_CLOCK_TAP_SIZES)
+      }
+      set best [[$inst getMaster] getName]
+      foreach cell $sizes {
+        if {abs($miss) < 0.005} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] $cell
+        set now [expr {[mean_arrival $probes slow] - $target}]
+        if {abs($now) < abs($miss)} {
+          set miss $now
+          set best $cell
+        }
+      }
+      replace_cell [get_cells [$inst getName]] $best
+    }
+  }
+  return $miss
+}
+
 proc hang_pin {iterm target probes below prefix} {
   global taps
   set inst [$iterm getInst]
@@ -431,6 +487,7 @@ proc hang_pin {iterm target probes below prefix} {
   if {$lag > 0.02} {
     delay_pin [$inst getName] $pin_name $lag clock_lag_$prefix $probes
   }
+  trim_chain [chain_of $iterm] $target $probes
   puts [format "%s: tap %s at %.3f ns, %.0f um away, probes at %.3f ns for %.3f" [$inst getName] [$tap getName] \
     $time $distance [mean_arrival $probes slow] $target]
 }
@@ -466,10 +523,13 @@ set register_mean [mean_arrival $register_pins slow]
 set tile_registers [expr {[mean_arrival $tile_clock_pins slow] + $tile_mean}]
 if {$tile_registers > $register_mean} {
   set added [delay_pin clock_core_root A [expr {$tile_registers - $register_mean}] clock_core_delay $register_pins]
-  puts [format "Register tree delayed by %.3f ns for %.3f" $added [expr {$tile_registers - $register_mean}]]
+  set miss [trim_chain [chain_of [[$block findInst clock_core_root] findITerm A]] $tile_registers $register_pins]
+  puts [format "Register tree delayed by %.3f ns for %.3f, trimmed to %+.3f" $added [expr {$tile_registers - $register_mean}] $miss]
 } else {
   set added [delay_pin clock_tile_trunk_1 A [expr {$register_mean - $tile_registers}] clock_tile_delay $tile_clock_pins]
-  puts [format "Tile trunk delayed by %.3f ns for %.3f" $added [expr {$register_mean - $tile_registers}]]
+  set miss [trim_chain [chain_of [[$block findInst clock_tile_trunk_1] findITerm A]] [expr {$register_mean - $tile_mean}] \
+    $tile_clock_pins]
+  puts [format "Tile trunk delayed by %.3f ns for %.3f, trimmed to %+.3f" $added [expr {$register_mean - $tile_registers}] $miss]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -1,8 +1,9 @@
 # clutter_gen final database, parasitics and reports
 
-set design $::env(TOP_ROUTE_ODB)
+set design $::env(TOP_ECO_ODB)
 set ::clock_tree_built 1
 source $::env(TOP_SCRIPTS)/load.tcl
+source $::env(TOP_SCRIPTS)/extract.tcl
 set block [ord::get_db_block]
 set final $::env(TOP_FINAL)
 
@@ -15,11 +16,10 @@ write_def $final.def
 write_verilog $final.v
 
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
-read_spef -corner slow $final.spef
-read_spef -corner fast $final.spef
+# The SDC is read again after them, so that the port budgets count from the
+# extracted register latencies.
+extract_corners $final
+read_sdc $::env(TOP_SDC)
 
 # Timing
 foreach corner {slow fast} {

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 set_dont_use $::env(TOP_DONT_USE)
+source $::env(TOP_SCRIPTS)/wire_rc.tcl
 
 # initial placement without ports
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)

@@ -2,6 +2,7 @@
 
 set design $::env(TOP_PLACE_ODB)
 source $::env(TOP_SCRIPTS)/load.tcl
+source $::env(TOP_SCRIPTS)/wire_rc.tcl
 set mode $::env(SIGNOFF_MODE)
 estimate_parasitics -placement
 

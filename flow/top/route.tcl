@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
+source $::env(TOP_SCRIPTS)/wire_rc.tcl
+source $::env(TOP_SCRIPTS)/extract.tcl
 
 proc report_slack {title} {
   puts $title
@@ -81,7 +83,9 @@ estimate_parasitics -global_routing
 report_slack "Slack at global route"
 
 # Repair on global-route parasitics
-repair_design
+# Diodes that antenna repair adds later load the nets again, so slew and
+# load are repaired with a margin.
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 global_route -start_incremental
@@ -132,3 +136,9 @@ while {[check_antennas] && $rounds < $::env(TOP_ANTENNA_ROUNDS)} {
 set_thread_count 4
 check_antennas -report_file $::env(TOP_REPORTS)/antennas_route.rpt
 write_db $::env(TOP_ROUTE_ODB)
+
+# Extracted timing for the repair that follows
+extract_corners $::env(TOP_ROUTE_SPEF)
+read_sdc $::env(TOP_SDC)
+report_slack "Slack after detailed routing, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout

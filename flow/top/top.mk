@@ -54,11 +54,22 @@ export TOP_ADJUST_METAL5 = 0.15
 export TOP_PLACE_DENSITY = 0.6
 export TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# wire parasitics for estimates
+# Layer resistance (kohm/um) is the platform's, capacitance (pF/um) is fitted
+# on the extracted routing of the first routed top. Capacitance scales by
+# corner as the extraction corners do.
+export TOP_LAYER_RC = Metal2 2.53519e-3 1.56e-4 Metal3 1.54329e-3 1.52e-4 Metal4 6.31424e-4 1.80e-4 \
+	Metal5 6.84051e-4 2.01e-4
+export TOP_SIGNAL_WIRE_RC = 2.07259e-3 1.76e-4
+export TOP_CLOCK_LAYERS_HV = Metal5 Metal4
+export TOP_CORNER_CAP_SCALE = slow 1.12 fast 0.88
+
 TOP_FLOORPLAN_SETTINGS = $(foreach name,UTILIZATION CHANNEL SRAM_HALO TILE_HALO ROUTING_CHANNEL MARGIN_X MARGIN_Y \
 	CORRIDOR_FILL PIN_LAYER STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET SRAM_STRAP_WIDTH SRAM_STRAP_PITCH \
 	SRAM_STRAP_OFFSET ADJUST_METAL2 ADJUST_METAL4,$(name)=$(TOP_$(name)))
+TOP_RC_SETTINGS = $(foreach name,LAYER_RC SIGNAL_WIRE_RC CLOCK_LAYERS_HV CORNER_CAP_SCALE,"$(name)=$(TOP_$(name))")
 TOP_PLACE_SETTINGS = $(foreach name,MAX_ROUTING_LAYER ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 \
-	PLACE_DENSITY DONT_USE,$(name)=$(TOP_$(name)))
+	PLACE_DENSITY DONT_USE,$(name)=$(TOP_$(name))) $(TOP_RC_SETTINGS)
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-always
 
@@ -93,7 +104,7 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key $(TOP_SDC) flow/top/load.tcl fl
 		flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl top-always
 	$(call top_key,$(TOP_FLOORPLAN_SETTINGS))
 
-$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_SDC) flow/top/load.tcl flow/top/place.tcl \
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/place.tcl \
 		flow/top/pins.tcl flow/top/scan.tcl flow/top/report.tcl top-always
 	$(call top_key,$(TOP_PLACE_SETTINGS))
 
