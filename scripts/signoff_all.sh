@@ -33,6 +33,7 @@ step tile_views make tile-abstract
 # top
 step top_gds make top-final top-gds
 step top_signoff make top-signoff
+step handoff make handoff
 
 # own checks
 step scan_shift make scan-sim
