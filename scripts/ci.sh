@@ -43,8 +43,8 @@ signoff_only() {
 # group 1: model, benches and the tile flow side by side
 step model bash -c 'python3 model/clutter_model.py --check tests/cases && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
 step model_bad scripts/selftest_model_check.sh
-step tile_bench signoff_only signoff/clutter_tile.toml lock,design,bench build/ci/tile_bench
-step top_bench signoff_only signoff/clutter_gen.toml lock,design,bench build/ci/top_bench
+step tile_bench signoff_only signoff/clutter_tile.toml lock,design,bench,coverage build/ci/tile_bench
+step top_bench signoff_only signoff/clutter_gen.toml lock,design,bench,coverage build/ci/top_bench
 step tile_flow bash -c 'make tile-place tile-check tile-early'
 step four_state bash -c 'make -s four-state && make -s selftest-four-state'
 collect model model_bad tile_bench top_bench tile_flow four_state

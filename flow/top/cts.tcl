@@ -416,6 +416,19 @@ proc chain_of {iterm} {
   }
 }
 
+# A new size drops the estimated wires of the cell's nets, so they are
+# estimated again at once.
+proc resize {inst cell} {
+  set cell_name [$inst getName]
+  replace_cell [get_cells $cell_name] $cell
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+
 # Fine trim
 # A chain of whole delay cells lands up to one cell's delay (about 0.1 ns at
 # slow) off its target. Each cell of the chain then tries the sizes below in
@@ -434,14 +447,14 @@ proc trim_chain {chain target probes} {
         if {abs($miss) < 0.005} {
           break
         }
-        replace_cell [get_cells [$inst getName]] $cell
+        resize $inst $cell
         set now [expr {[mean_arrival $probes slow] - $target}]
         if {abs($now) < abs($miss)} {
           set miss $now
           set best $cell
         }
       }
-      replace_cell [get_cells [$inst getName]] $best
+      resize $inst $best
     }
   }
   return $miss

@@ -22,17 +22,26 @@ extract_corners $final
 read_sdc $::env(TOP_SDC)
 
 # Timing
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+# The flow's own mode leaves the test pins free. The functional mode holds
+# them low, as sign-off does, and is read on top of it.
+proc report_slack {mode} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $mode $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
 }
+report_slack flow
 sta::redirect_file_begin $::env(TOP_REPORTS)/final_timing.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 3 -corner slow
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 3 -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TOP_SDC)
+report_slack func
+unset ::env(SIGNOFF_MODE)
 
 # Supply grid and antennas
 check_power_grid -net VDD -error_file $::env(TOP_REPORTS)/grid_vdd.rpt
