@@ -83,6 +83,7 @@ $(TILE_BUILD)/abstract/$(TILE_DESIGN).lef: $(TILE_STAMPS)/abstract.sha
 -include flow/tile/backend.mk
 -include flow/checks.mk
 -include flow/verify.mk
+-include flow/flat.mk
 
 # Top sign-off
 TOP_SIGNOFF_OUT ?= build/signoff_top_full
