@@ -62,3 +62,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the placement flow puts the top's own flops on the chains ahead of tile 0"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_reset.first_sync_reg", "u_resets.u_core_reset.second_sync_reg", "u_resets.u_core_srst_sync.first_sync_reg"]
+reason = "core reset pin, released on clk by u_core_reset, and sampled by u_core_srst_sync for the reset that is asserted and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_resets.u_ring_reset.first_sync_reg", "u_resets.u_ring_reset.second_sync_reg"]
+reason = "ring reset pin, released on ring_clk by u_ring_reset"
+
+# Levels between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.control_applied", "u_loader.header_pending", "u_resets.core_ready", "u_resets.ring_ready", "u_top_ring.shift_acknowledge", "u_top_ring.shift_request"]
+reason = "status bits, ready flags and the SHIFT handshake, each a register read as a level by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring.shift_hold"]
+reason = "SHIFT value held on ring_clk while shift_request is up, loaded on clk only when the synchronized request arrives (u_top_ring.u_request_sync)"

@@ -9,8 +9,10 @@ set max_insertion 5.1
 set max_skew 0.7
 set max_tile_spread 0.05
 set max_port_offset 0.05
+# The SRAM lead may stray 50 ps either way: more eats the skew budget, less
+# the SRAM input hold margin that the lead is there for.
 set sram_lead 0.3
-set sram_lead_tolerance 0.1
+set sram_lead_tolerance 0.05
 
 # Early and late arrival in ns of the rising clock edge at a pin, the late
 # path, and whether the pin sees the clock as ideal. A latency set on a pin

@@ -236,8 +236,10 @@ estimate_parasitics -placement
 
 # Arrival of a rising clock edge at one corner, midway between early and
 # late as sign-off takes it, in ns
-proc arrival {pin corner} {
-  sta::worst_slack_cmd max
+proc arrival {pin corner {update 1}} {
+  if {$update} {
+    sta::worst_slack_cmd max
+  }
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set times {}
   foreach side {min max} {
@@ -257,9 +259,10 @@ proc arrival {pin corner} {
 }
 
 proc mean_arrival {pins corner} {
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin $corner]}]
+    set sum [expr {$sum + [arrival $pin $corner 0]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -576,6 +579,25 @@ check_placement
 estimate_parasitics -placement
 report_slack "Slack after repair"
 report_arrivals "Arrivals after repair"
+
+# SRAM clock pins trimmed again
+# Legalizing and repair move each SRAM pin by up to 50 ps after its first
+# trim. Its chain is sized again against the mean of every register, as the
+# clock plan counts it, and the resized cells are legalized once more.
+set all_register_pins {}
+foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+  if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} {
+    lappend all_register_pins $pin
+  }
+}
+set sram_target [expr {[mean_arrival $all_register_pins slow] - $::env(TOP_SRAM_LEAD)}]
+foreach iterm $sram_pins {
+  trim_chain [chain_of $iterm] $sram_target [get_pins [[$iterm getInst] getName]/A_CLK]
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_arrivals "Arrivals with the SRAM pins trimmed again"
 
 # Hold buffer share
 set cell_area 0.0
