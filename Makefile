@@ -52,6 +52,30 @@ $(TILE_STAMPS)/place.sha: $(TILE_BUILD)/2_floorplan.odb $(TILE_SDC) flow/common.
 		flow/tile/load.tcl flow/tile/place.tcl flow/tile/chains.tcl flow/tile/timing.tcl FORCE
 	$(content_stamp)
 
+# Synthesis
+$(TILE_BUILD)/1_synth.odb: $(TILE_STAMPS)/synth.sha
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	rm -rf $(TILE_ORFS)
+	{ time $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+		WORK_HOME=$(TILE_ORFS) synth; } 2>&1 | tee $(TILE_LOGS)/1_synth.log
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v
+	cp $(TILE_ORFS_REPORTS)/synth_stat.txt $(TILE_BUILD)/reports/synth_stat.txt
+	cp $(TILE_ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan, pins, scan flops and power grid
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	{ time $(OPENROAD) flow/tile/floorplan.tcl; } 2>&1 | tee $(TILE_LOGS)/2_floorplan.log
+
+# Placement, scan chains and timing per mode
+$(TILE_BUILD)/3_place.odb: $(TILE_STAMPS)/place.sha
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	{ time $(OPENROAD) flow/tile/place.tcl; } 2>&1 | tee $(TILE_LOGS)/3_place.log
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode CORNERS=$(TILE_TIMING_CORNER) TILE_STAGE=3_place \
+			$(OPENROAD) flow/tile/timing.tcl 2>&1 | tee $(TILE_LOGS)/3_timing_$$mode.log; \
+	done
+
 # Timing views and abstract
 # The views come from the routed tile and sign-off's extraction of each
 # corner. TILE_VIEW_STAGE=3_place gives early views from the placed tile, with
@@ -64,8 +88,10 @@ $(TILE_STAMPS)/abstract.sha: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SP
 		flow/tile/load.tcl flow/tile/abstract.tcl FORCE
 	$(content_stamp)
 
+ifneq ($(TILE_VIEW_SPEFS),)
 $(TILE_VIEW_SPEFS): $(TILE_SIGNOFF_OUT)/report.json
 	@test -f $@
+endif
 
 # One corner a session, because with several corners loaded the fast view
 # gets the slow corner's clock-to-output.
