@@ -156,23 +156,29 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - medium
      - Lead of 0.3 ns, registers at most 0.2 ns after the mean, skew budget
        0.3 + 0.2 + 0.2 ns, about one delay cell on each SRAM input.
-     - Skew and insertion script over all sinks of both levels, hold-buffer
-       share script. Planned.
+     - Skew and insertion script over every sink of both levels
+       (``make clock-sinks``): skew 0.688 ns with the common path credited
+       and insertion 2.835 ns on the routed top of 2026-12-23. Hold-buffer
+       share script: tile 4.30%, top 2.68%.
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.
      - medium
      - Narrow vertical Metal4 straps join each rail to the Metal5 straps,
        with their track cost counted.
-     - ``check_power_grid`` in the tile flow, grid and static drop checks of
-       ``clutter_tile`` against 1.0%. Planned.
+     - ``check_power_grid`` in the tile flow, and the grid and static drop
+       checks of the tile's sign-off run, which pass with 0.258% against
+       1.0%.
    * - R17
      - Neighbour hold across a channel has under 200 ps of margin at the
        fast corner.
      - medium
      - Tile clock pins within 50 ps of each other, port registers within
        50 ps of the tile mean.
-     - Flat timing of all four tiles at the fast corner. Planned.
+     - Flat timing of all four tiles (``make flat-timing``): hold between
+       neighbouring tiles 0.475 ns or more at the fast corner on the routed
+       top of 2026-12-23. The port registers lie up to 57 ps from their
+       tile's mean, which is still open.
    * - S1
      - A second dwell header while one is pending holds ``load_ready`` low.
        The run command that would use the first header is queued behind

@@ -254,7 +254,7 @@ if {[catch {
       set low [tcl::mathfunc::min {*}$leads]
       set high [tcl::mathfunc::max {*}$leads]
       check [expr {abs($low - $sram_lead) <= $sram_lead_tolerance && abs($high - $sram_lead) <= $sram_lead_tolerance}] \
-        [format "%s SRAM lead %.3f to %.3f ns, %.1f +- %.1f" $clock $low $high $sram_lead $sram_lead_tolerance]
+        [format "%s SRAM lead %.3f to %.3f ns, %.2f +- %.2f" $clock $low $high $sram_lead $sram_lead_tolerance]
     }
   }
 } message]} {
