@@ -42,7 +42,7 @@ The open items stand in `signoff/pending` with their figures. The top's last set
 `load_valid` whose capturing flop is clocked 0.27 ns before the register mean. The fix stage that put a buffer at every
 port left three electrical pins and one antenna net behind. The equivalence check fails on the tile-0 scan inputs,
 because the top's own scan flops are stitched ahead of tile 0. The RTL comparison fails on 77 registers of the gain
-pass and their neighbours, which is not diagnosed yet. The sequencer's decoded state feeds the status synchronizer
+pass, next to register arrays that synthesis renamed or merged, which is the likely cause but not yet confirmed. The sequencer's decoded state feeds the status synchronizer
 through logic, a design fault that the crossing check found. The tile's port registers spread 57 ps from the tile mean
 against 50, and the stricter antenna deck flagged two gates above a ratio of 220. The tile's fast hold has only 7 ps
 to spare.
