@@ -274,8 +274,9 @@ Address  Name     Access  Reset  Bits
                                  since the last run command, 3 control set applied
 =======  =======  ======  =====  ===================================================
 
-STATUS bits are synchronized from the core one bit at a time, so they can
-lag the core by up to three ``ring_clk`` cycles.
+STATUS bits are registered in the core and synchronized one bit at a time,
+so they can lag the core by one ``clk`` cycle and up to three ``ring_clk``
+cycles.
 
 Registers of a tile (hops 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -287,9 +287,12 @@ loader write to an owned memory waits with ``load_ready`` low. The pattern
 tables can be loaded during a sweep because only the gain pass reads them.
 
 All requests to a macro meet in one register stage beside it, which holds
-enable, write, read, address, data and mask. The address, data and mask
-flops have no reset, and the enables take the synchronous reset of the top.
-An SRAM input therefore changes only at a clock edge. Read data go straight
+enable, write, read, address, data and the owner of the request. The bit
+mask is a constant of that owner. A gain memory takes the gain half from the
+gain pass and the phase half from the loader, and the record and pattern
+memories are always written whole, so their mask is tied high. The address,
+data and owner flops have no reset, and the enables take the synchronous
+reset of the top. An SRAM input therefore changes only at a clock edge. Read data go straight
 into a flop beside the macro with no logic in front of it, because the
 clock-to-output is up to 6.73 ns at the slow corner. For the feeders a
 second register in the feeder band, under the tile, drives the south pins.
@@ -495,9 +498,9 @@ slack                                               -0.10
 ==================================================  ===========
 
 One delay cell on each SRAM input brings it within about 0.1 ns, and hold
-repair adds the rest. Record and pattern writes always write all bits, so
-all mask bits of those macros share one value and one delay cell serves
-each mask. That leaves about 660 inputs with a cell of their own, about
+repair adds the rest. The record and pattern masks are tied high, and a
+gain memory's mask comes from one owner flop, so the masks need almost no
+delay cells. That leaves about 660 inputs with a cell of their own, about
 11,000 um² or 5% of the cell area of the top, under the 8% limit for hold
 buffers.
 

@@ -41,16 +41,16 @@ module gain_pass (
   logic [1:0]            read_tile;
   logic                  last_address;
   logic [WRITE_STAGE:1]  stage_valid;
-  logic [1:0]            tile_pipe [3];
+  logic [2:0][1:0]       tile_pipe;
 
   logic [27:0]           selected_fields;
-  logic [11:0]           amplitude_pipe [FIELD_STAGE:PATTERN_STAGE];
+  logic [PATTERN_STAGE-FIELD_STAGE:0][11:0] amplitude_pipe;
 
-  logic [15:0]           tx_partial [4];
+  logic [3:0][15:0]      tx_partial;
   logic [15:0]           rx_first;
   logic [15:0]           inner;
   logic [15:0]           rx_second;
-  logic [19:0]           rx_partial [4];
+  logic [3:0][19:0]      rx_partial;
   // Only the bits above each product's shift are kept.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [27:0]           tx_sum;
@@ -127,10 +127,10 @@ module gain_pass (
   end
 
   always_ff @(posedge pass_clk) begin
-    amplitude_pipe[FIELD_STAGE] <= selected_fields[11:0];
+    amplitude_pipe[0] <= selected_fields[11:0];
     tx_address <= selected_fields[19:12];
     rx_address <= selected_fields[27:20];
-    for (int i = FIELD_STAGE + 1; i <= PATTERN_STAGE; i++) begin
+    for (int i = 1; i <= PATTERN_STAGE - FIELD_STAGE; i++) begin
       amplitude_pipe[i] <= amplitude_pipe[i-1];
     end
   end
@@ -140,7 +140,7 @@ module gain_pass (
   // amplitude times transmit gain
   always_ff @(posedge pass_clk) begin
     for (int i = 0; i < 4; i++) begin
-      tx_partial[i] <= amplitude_pipe[PATTERN_STAGE] * tx_data[4*i +: 4];
+      tx_partial[i] <= amplitude_pipe[PATTERN_STAGE-FIELD_STAGE] * tx_data[4*i +: 4];
     end
     rx_first <= rx_data;
   end

@@ -57,16 +57,19 @@ module loader (
   logic        push;
   logic        pop;
   logic        next_head_valid;
+  logic        head_stays;
   logic        run_ok;
 
   mode_t       mode;
   mode_t       mode_next;
   logic        header_second_next;
-  logic [3:0]  next_head_op;
   logic [3:0]  next_target_op;
   logic [1:0]  next_target_tile;
   logic        next_target_owned;
-  logic        next_head_blocks;
+  logic        run_blocked;
+  logic        head_blocks;
+  logic        word_blocks;
+  logic        space_next;
   logic [3:0]  target_op;
   logic [1:0]  target_tile;
   logic [8:0]  address;
@@ -117,7 +120,7 @@ module loader (
       run_ok <= 1'b0;
     end else begin
       head_valid <= next_head_valid;
-      space_reg <= !(next_head_valid && next_head_blocks);
+      space_reg <= space_next;
       run_ok <= run_allowed && !run_start;
     end
   end
@@ -158,7 +161,6 @@ module loader (
 
   // Owners change to owned only on a run start, so owners now plus run_start bound next cycle's
   // owners from above, and a word predicted free is free.
-  assign next_head_op = push ? load_data[63:60] : head_op;
   assign next_target_op = command_retire ? head_op : target_op;
   assign next_target_tile = command_retire ? head_word[57:56] : target_tile;
 
@@ -170,13 +172,29 @@ module loader (
     endcase
   end
 
+  // The load port arrives late in the cycle, so the prediction is formed for both next heads
+  // from registers, and push and the new word's command field only select between them.
+  assign run_blocked = !(run_allowed && !run_start);
+
   always_comb begin
     case (mode_next)
-      MODE_DATA: next_head_blocks = next_target_owned || run_start;
-      MODE_HEADER: next_head_blocks = 1'b0;
-      default: next_head_blocks = (next_head_op == OP_RUN) && !(run_allowed && !run_start);
+      MODE_DATA: begin
+        head_blocks = next_target_owned || run_start;
+        word_blocks = next_target_owned || run_start;
+      end
+      MODE_HEADER: begin
+        head_blocks = 1'b0;
+        word_blocks = 1'b0;
+      end
+      default: begin
+        head_blocks = (head_op == OP_RUN) && run_blocked;
+        word_blocks = (load_data[63:60] == OP_RUN) && run_blocked;
+      end
     endcase
   end
+
+  assign head_stays = head_valid && !pop;
+  assign space_next = push ? !word_blocks : !(head_stays && head_blocks);
 
   // command state
   always_comb begin

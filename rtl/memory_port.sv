@@ -38,7 +38,7 @@ module memory_port #(
   logic                    write_next;
   logic [ADDRESS_BITS-1:0] address_next;
   logic [DATA_BITS-1:0]    data_next;
-  logic [DATA_BITS-1:0]    mask_next;
+  logic                    pass_request;
 
   // owner mux
   always_comb begin
@@ -58,7 +58,6 @@ module memory_port #(
   end
 
   assign data_next = pass_owns ? pass_data : loader_data;
-  assign mask_next = pass_owns ? pass_mask : loader_mask;
 
   // request register
   always_ff @(posedge clk) begin
@@ -78,8 +77,12 @@ module memory_port #(
   always_ff @(posedge clk) begin
     mem_address <= address_next;
     mem_data <= data_next;
-    mem_mask <= mask_next;
+    pass_request <= pass_owns;
   end
+
+  // Each mask bit is a constant of the owner, so one owner flop replaces a register of equal
+  // bits, which synthesis would merge.
+  assign mem_mask = pass_request ? pass_mask : loader_mask;
 
   // The macro's clock-to-output leaves no room for logic, so the read data land here unqualified.
   always_ff @(posedge clk) begin

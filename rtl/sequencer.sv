@@ -222,7 +222,16 @@ module sequencer
 
   // status
   assign run_idle = state == STATE_IDLE;
-  assign run_active = (state == STATE_SWEEP) || (state == STATE_DRAIN);
-  assign pass_active = state == STATE_PASS;
+
+  // The status bits are read on ring_clk through a synchronizer, so they leave from flops.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      run_active <= 1'b0;
+      pass_active <= 1'b0;
+    end else begin
+      run_active <= (state == STATE_SWEEP) || (state == STATE_DRAIN);
+      pass_active <= state == STATE_PASS;
+    end
+  end
 
 endmodule

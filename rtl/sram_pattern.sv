@@ -35,7 +35,7 @@ module sram_pattern (
     .pass_write(1'b0),
     .pass_address(pass_address),
     .pass_data('0),
-    .pass_mask('0),
+    .pass_mask('1),
     .feeder_read(1'b0),
     .feeder_address('0),
     .mem_enable(mem_enable),

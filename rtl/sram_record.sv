@@ -38,7 +38,7 @@ module sram_record (
     .pass_write(1'b0),
     .pass_address(pass_address),
     .pass_data('0),
-    .pass_mask('0),
+    .pass_mask('1),
     .feeder_read(feeder_read),
     .feeder_address(feeder_address),
     .mem_enable(mem_enable),

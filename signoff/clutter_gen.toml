@@ -61,7 +61,7 @@ output_ns = [0.0, 3.4]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the placement flow puts the top's own flops on the chains ahead of tile 0"
+reason = "the placement flow puts the top's own flops on the chains after tile 3, with a buffer in front of each scan_out"
 
 # Resets
 [[crossing]]
@@ -79,7 +79,7 @@ reason = "ring reset pin, released on ring_clk by u_ring_reset"
 # Levels between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.control_applied", "u_loader.header_pending", "u_resets.core_ready", "u_resets.ring_ready", "u_top_ring.shift_acknowledge", "u_top_ring.shift_request"]
+from = ["u_control.control_applied", "u_loader.header_pending", "u_resets.core_ready", "u_resets.ring_ready", "u_sequencer.pass_active", "u_sequencer.run_active", "u_top_ring.shift_acknowledge", "u_top_ring.shift_request"]
 reason = "status bits, ready flags and the SHIFT handshake, each a register read as a level by a two-flop synchronizer in the other domain"
 
 [[crossing]]

@@ -20,8 +20,11 @@ global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 # scan chains
 source $::env(TOP_SCRIPTS)/scan.tcl
 
-# ports
+# ports and their buffers
+# Sign-off wants a buffer between every port and the logic. They go in before
+# the placement that follows, so that repair and routing see them from here on.
 source $::env(TOP_SCRIPTS)/pins.tcl
+buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
 
 # global placement
 # Timing-driven mode is left out. Its repair buffers join no band fence, so

@@ -1,10 +1,12 @@
 # Scan chains of clutter_gen
 
-# Every chain starts with the top's own registers of its clock and then enters
-# tile 0, whose chain already runs through all four tiles to scan_out.
-# Chains 0 to 3 share the clk registers and chain 4 takes the ring_clk ones.
+# Every chain runs from scan_in through all four tiles, as synthesis left it,
+# and then through the top's own registers of its clock to scan_out, so the
+# tiles' scan inputs keep their synthesized drivers. Chains 0 to 3 share the
+# clk registers and chain 4 takes the ring_clk ones.
 set scan_en_net [[$block findBTerm scan_en] getNet]
-set tile0 [$block findInst u_tile0]
+set tile3 [$block findInst u_tile3]
+set scan_buffer [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
 
 # clock port behind a register, through clock gates and buffers
 proc clock_port {net} {
@@ -81,9 +83,18 @@ dict for {name port} $domain_of {
 }
 
 # stitch
+# The chain leaves tile 3 on a new net, and a buffer beside its last register
+# drives scan_out, since that register's output also serves the logic.
 proc stitch {chain units} {
-  global block scan_en_net tile0 report
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  global block scan_en_net tile3 scan_buffer report
+  set tile_output [$tile3 findITerm "scan_out\[$chain\]"]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {[$tile_output getNet] ne $port_net} {
+    error "scan.tcl: u_tile3/scan_out\[$chain\] does not drive scan_out\[$chain\]"
+  }
+  $tile_output disconnect
+  set previous [odb::dbNet_create $block "scan_tiles_$chain"]
+  $tile_output connect $previous
   set length 0
   foreach unit $units {
     foreach name $unit {
@@ -91,13 +102,17 @@ proc stitch {chain units} {
       [$inst findITerm SCD] connect $previous
       [$inst findITerm SCE] connect $scan_en_net
       set previous [[$inst findITerm Q] getNet]
+      set last $inst
       incr length
     }
   }
-  set tile_input [$tile0 findITerm "scan_in\[$chain\]"]
-  $tile_input disconnect
-  $tile_input connect $previous
-  puts $report "Scan chain $chain: $length top registers ahead of the tiles"
+  set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$chain"]
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  puts $report "Scan chain $chain: $length top registers after the tiles"
 }
 
 set core_units [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $keyed clk]]] {lindex $entry 2}]

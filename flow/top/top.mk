@@ -52,6 +52,7 @@ export TOP_ADJUST_METAL3 = 0.5
 export TOP_ADJUST_METAL4 = 0.15
 export TOP_ADJUST_METAL5 = 0.15
 export TOP_PLACE_DENSITY = 0.6
+export TOP_PORT_BUFFER = sg13g2_buf_4
 export TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # wire parasitics for estimates
@@ -69,7 +70,7 @@ TOP_FLOORPLAN_SETTINGS = $(foreach name,UTILIZATION CHANNEL SRAM_HALO TILE_HALO 
 	SRAM_STRAP_OFFSET ADJUST_METAL2 ADJUST_METAL4,$(name)=$(TOP_$(name)))
 TOP_RC_SETTINGS = $(foreach name,LAYER_RC SIGNAL_WIRE_RC CLOCK_LAYERS_HV CORNER_CAP_SCALE,"$(name)=$(TOP_$(name))")
 TOP_PLACE_SETTINGS = $(foreach name,MAX_ROUTING_LAYER ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 \
-	PLACE_DENSITY DONT_USE,$(name)=$(TOP_$(name))) $(TOP_RC_SETTINGS)
+	PLACE_DENSITY PORT_BUFFER DONT_USE,$(name)=$(TOP_$(name))) $(TOP_RC_SETTINGS)
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-always
 
