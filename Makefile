@@ -37,8 +37,8 @@ tile-check: $(TILE_BUILD)/3_place.odb
 # that content changes, so a touched but unchanged input rebuilds nothing.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(sort $(filter-out FORCE,$^)) > $$new; \
+		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 $(TILE_STAMPS)/synth.sha: $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk flow/common.mk FORCE

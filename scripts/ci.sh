@@ -41,11 +41,13 @@ signoff_only() {
 }
 
 # group 1: model, benches and the tile flow side by side
+# Only one make at a time runs the tile's stages, so the tile's early views are
+# written here and not beside the tile check's own make in group 2.
 step model bash -c 'python3 model/clutter_model.py --check tests/cases && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
 step model_bad scripts/selftest_model_check.sh
 step tile_bench signoff_only signoff/clutter_tile.toml lock,design,bench,coverage build/ci/tile_bench
 step top_bench signoff_only signoff/clutter_gen.toml lock,design,bench,coverage build/ci/top_bench
-step tile_flow bash -c 'make tile-place tile-check tile-early'
+step tile_flow bash -c 'make tile-place tile-check tile-early && make tile-abstract TILE_VIEW_STAGE=3_place'
 step four_state bash -c 'make -s four-state && make -s selftest-four-state'
 collect model model_bad tile_bench top_bench tile_flow four_state
 
@@ -53,7 +55,7 @@ collect model model_bad tile_bench top_bench tile_flow four_state
 step tile_mutants signoff_only signoff/clutter_tile.toml mutants build/ci/tile_mutants
 step top_mutants signoff_only signoff/clutter_gen.toml mutants build/ci/top_mutants
 step tile_check_bad scripts/selftest_tile_check.sh
-step top_early bash -c 'make tile-abstract TILE_VIEW_STAGE=3_place && make top-early top-check && scripts/selftest_top_check.sh'
+step top_early bash -c 'make top-early top-check && scripts/selftest_top_check.sh'
 collect tile_mutants top_mutants tile_check_bad top_early
 
 echo

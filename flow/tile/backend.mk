@@ -65,8 +65,8 @@ $(TILE_SIGNOFF_OUT)/report.json: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final
 # stage's settings rebuilds that stage and the ones after it, and no earlier one.
 define settings_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $$new; \
+		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 $(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/3_place.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/cts.tcl FORCE

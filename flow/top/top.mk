@@ -94,8 +94,8 @@ top-always:
 # top build never starts the tile flow.
 define top_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out top-always,$^) $(2)); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(sort $(filter-out top-always,$^) $(2)); echo '$(1)'; } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 $(TOP_KEYS)/synth.key: $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/top/config.mk flow/top/synth_modules.tcl top-always
