@@ -70,6 +70,8 @@ module loader (
   logic        head_blocks;
   logic        word_blocks;
   logic        space_next;
+  (* keep *) logic space_idle;
+  (* keep *) logic space_taken;
   logic [3:0]  target_op;
   logic [1:0]  target_tile;
   logic [8:0]  address;
@@ -194,7 +196,13 @@ module loader (
   end
 
   assign head_stays = head_valid && !pop;
-  assign space_next = push ? !word_blocks : !(head_stays && head_blocks);
+
+  // push fans out to the 64 enables of the head register, and its buffer tree took most of the
+  // load port's budget on the way to space_reg. The prediction therefore selects on load_valid
+  // last, and the two kept wires stop synthesis from folding it back behind push.
+  assign space_idle = !(head_stays && head_blocks);
+  assign space_taken = (load_ready && !flushing) ? !word_blocks : space_idle;
+  assign space_next = load_valid ? space_taken : space_idle;
 
   // command state
   always_comb begin

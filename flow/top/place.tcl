@@ -26,6 +26,26 @@ source $::env(TOP_SCRIPTS)/scan.tcl
 source $::env(TOP_SCRIPTS)/pins.tcl
 buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
 
+# Every port lies at the height of the feeder band, so its buffer joins that
+# band's fence. Left free, the buffers went to the west strip beside tile 0,
+# and their nets overflowed global routing across the tile.
+set feeder_group [$block findGroup feeder_units]
+set fenced 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      $feeder_group addInst $inst
+      incr fenced
+    }
+  }
+}
+puts "Port buffers fenced into the feeder band: $fenced"
+
 # global placement
 # Timing-driven mode is left out. Its repair buffers join no band fence, so
 # they all went to the west strip and dragged their nets across the die.
