@@ -466,6 +466,12 @@ OCV (5% of roughly 2 ns on each side). The skew budget is therefore
 0.3 + 0.2 + 0.2 = 0.7 ns, which uses the whole limit, so the tree has no
 spare skew.
 
+Input budgets count from the register mean, so a flop that captures an input
+port loses its own lead on the mean and the early derate as well. Where such a
+path still fails after routing, the fix stage puts a small delay cell in front
+of that flop's clock pin, and keeps it only while the flop stays within
+0.1 ns after the mean and its own paths keep their margins.
+
 The SRAM read path then has this slack at the slow corner:
 
 ==================================================  ===========

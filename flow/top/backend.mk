@@ -82,7 +82,15 @@ TOP_ECO_SETTINGS = $(foreach name,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS EC
 # last setup misses
 export TOP_FIX_SLEW = 0.6
 export TOP_FIX_BUFFER = sg13g2_buf_4
-TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN,"$(name)=$(TOP_$(name))")
+export TOP_FIX_ELECTRICAL_ROUNDS = 2
+export TOP_LATE_CAPTURE_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export TOP_LATE_CAPTURE_TARGET = 0.1
+export TOP_LATE_CAPTURE_DEPTH = 2
+export TOP_LATE_CAPTURE_HOLD = 0.05
+export TOP_LATE_CAPTURE_LAG = 0.1
+TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN \
+	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
+	LATE_CAPTURE_LAG SETUP_MARGIN,"$(name)=$(TOP_$(name))")
 
 .PHONY: top-cts top-route top-eco top-fix top-final top-gds
 
@@ -94,8 +102,8 @@ top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
 # stage keys
-$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/cts.tcl \
-		flow/checks/clock_report.tcl top-always
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/arrivals.tcl \
+		flow/top/cts.tcl flow/checks/clock_report.tcl top-always
 	$(call top_key,$(TOP_CTS_SETTINGS),$(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
@@ -103,11 +111,11 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top
 	$(call top_key,$(TOP_ROUTE_SETTINGS))
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/eco.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/eco.tcl top-always
 	$(call top_key,$(TOP_ECO_SETTINGS))
 
 $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/fix.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \

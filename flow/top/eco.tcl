@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
 source $::env(TOP_SCRIPTS)/extract.tcl
+source $::env(TOP_SCRIPTS)/reroute.tcl
 set reports $::env(TOP_REPORTS)
 set round $::env(TOP_ECO_ROUND)
 
@@ -36,25 +37,6 @@ foreach corner {slow fast} {
 read_sdc $::env(TOP_SDC)
 report_slack "Round $round, routed and extracted"
 
-# Snapshot for the reroute
-# Each cell's master, place and nets, to find every net whose pins change.
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      continue
-    }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $cells
-}
 set before [snapshot]
 remove_fillers
 
@@ -64,33 +46,7 @@ remove_fillers
 # stage built are trimmed again by size alone: the trunk buffers in front of
 # the tile pins, then the delay in front of the register tree against the
 # tiles, then the chain in front of each SRAM clock pin.
-proc arrival {pin corner {update 1}} {
-  if {$update} {
-    sta::worst_slack_cmd max
-  }
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $corner && [lindex [$path tag] 3] eq "clk"} {
-        lappend times [expr {[$path arrival] * 1e9}]
-      }
-    }
-    $paths finish
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
-proc mean_arrival {pins corner} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin $corner 0]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+source $::env(TOP_SCRIPTS)/arrivals.tcl
 
 proc chain_of {iterm} {
   set chain {}
@@ -228,129 +184,11 @@ unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 report_slack "Round $round, repaired on the extracted parasitics"
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $before
 
 # Reroute every net whose pins changed or moved
-set after [snapshot]
-set touched {}
-dict for {name cell} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
-    continue
-  }
-  foreach {pin net} [lindex $cell 3] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 3] {
-      dict set touched $net 1
-    }
-  }
-}
-dict for {name cell} $before {
-  if {![dict exists $after $name]} {
-    foreach {pin net} [lindex $cell 3] {
-      dict set touched $net 1
-    }
-  }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "Round $round: [dict size $touched] nets touched, $rerouted wires destroyed"
-# A fresh session holds no global routes for the incremental router to start
-# from, and it spent over ten minutes in maze routing here. A full global
-# route takes about a minute and gives guides to every net, and the detailed
-# router starts from the wires that are left.
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco_$round.rpt
-global_connect
-
-# Filler and detailed route
-filler_placement $::env(TOP_FILL_CELLS)
-global_connect
-set_thread_count $::env(TOP_ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
-
-# Antennas
-set rounds 0
-while {[check_antennas] && $rounds < $::env(TOP_ECO_ANTENNA_ROUNDS)} {
-  remove_fillers
-  repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-  filler_placement $::env(TOP_FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
-}
-
-# Pins that diodes don't mend
-# A diode legalized away from its pin can leave the first metal of a long net
-# unprotected, and the same pin came back after every pass. A strong buffer
-# beside each such pin takes the long wire on its larger gate instead.
-if {[check_antennas -report_file $reports/antennas_eco_$round.rpt]} {
-  set file [open $reports/antennas_eco_$round.rpt]
-  set pins {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst_name pin_name]} {
-      lappend pins $inst_name $pin_name
-    }
-  }
-  close $file
-  remove_fillers
-  set fixed_nets {}
-  set index 0
-  foreach {inst_name pin_name} [lsort -unique -stride 2 $pins] {
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lappend fixed_nets [[$iterm getNet] getName]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -load_pins [get_pins $inst_name/$pin_name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name antenna_buffer_${round}_$index -net_name antenna_buffer_${round}_$index
-    lappend fixed_nets [[$iterm getNet] getName]
-    incr index
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *antenna_buffer_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [lsort -unique $fixed_nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "Round $round: [expr {[llength $pins] / 2}] antenna pins buffered"
-  global_connect
-  global_route -congestion_iterations 100
-  filler_placement $::env(TOP_FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
-}
-set_thread_count 4
-check_antennas -report_file $reports/antennas_eco_$round.rpt
+destroy_changed $before
+route_changed eco_$round
 write_db $::env(TOP_ECO_OUTPUT).odb
 
 # Extracted result of the round

@@ -13,6 +13,8 @@ set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
 source $::env(TOP_SCRIPTS)/extract.tcl
+source $::env(TOP_SCRIPTS)/reroute.tcl
+source $::env(TOP_SCRIPTS)/arrivals.tcl
 set reports $::env(TOP_REPORTS)
 
 proc report_slack {title} {
@@ -34,29 +36,37 @@ set test_pins [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $test_pins
 report_slack "Extracted, test pins low"
 
-# Cells before the edits
-# Each cell's master and nets by pin, since repair also swaps like pins.
-proc cell_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return [list [[$inst getMaster] getName] $nets]
-}
+set before [snapshot]
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_nets $inst]
-}
 
-# Port buffers
-# Sign-off wants a buffer between every port and the logic. Inputs under
-# case analysis are skipped by buffer_ports, and none is held here.
+# Ports left without a buffer
+# The placement buffers every port. Repair can take a port buffer out again,
+# so any port whose net meets logic directly gets one more here.
 unset_case_analysis $test_pins
-buffer_ports -inputs -outputs -buffer_cell $::env(TOP_FIX_BUFFER)
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
+    continue
+  }
+  if {[$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::env(TOP_FIX_BUFFER) -net [$net getName] \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+  } else {
+    insert_buffer -buffer_cell $::env(TOP_FIX_BUFFER) -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+  }
+  puts "Port buffer added on [$bterm getName]"
+  incr index
+}
+puts "Ports buffered here: $index"
 
 # Slew and load
 # The antenna passes put diodes on long nets after their last repair, so
@@ -93,72 +103,121 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -g
   }
 }
 puts "Slow nets buffered: [dict size $buffered]"
+
+# Late capture on input paths
+# An input's budget counts from the register mean, but a capturing flop early
+# in the tree loses that lead, and the early derate on top. Where an input
+# path still misses, a delay cell in front of the flop's clock pin moves its
+# capture later. Each size is kept only while the paths that the flop
+# launches keep the setup margin, the paths into it, scan paths too, keep the
+# hold margin, and its clock stays within TOP_LATE_CAPTURE_LAG of the register
+# mean, so that the skew over every sink does not grow.
+proc worst_slack {args} {
+  set path_ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    error "no timing path for $args"
+  }
+  return [tcl::mathfunc::min {*}[lmap path_end $path_ends {expr {[$path_end slack] * 1e9}}]]
+}
+
+# Flops are kept as timing objects, since their names hold bus brackets.
+proc clock_pin {flop} {
+  foreach pin [get_pins -of_objects $flop] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  error "[get_full_name $flop] has no CLK pin"
+}
+
+proc capture_slacks {flop} {
+  global test_pins
+  set input [worst_slack -from [all_inputs] -to $flop -path_delay max]
+  set launched [worst_slack -from $flop -path_delay max]
+  unset_case_analysis $test_pins
+  set hold [worst_slack -to $flop -path_delay min]
+  set_case_analysis 0 $test_pins
+  return [list $input $launched $hold]
+}
+
+proc late_capture {flop prefix} {
+  set block [ord::get_db_block]
+  set name [get_full_name $flop]
+  set iterm [[sta::sta_to_db_inst $flop] findITerm CLK]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [capture_slacks $flop] input launched hold
+  puts [format "Late capture at %s: input %.3f, launched %.3f, hold %.3f ns" $name $input $launched $hold]
+  set count 0
+  while {$input < $::env(TOP_LATE_CAPTURE_TARGET) && $count < $::env(TOP_LATE_CAPTURE_DEPTH)} {
+    # insert_buffer can add a number to the name it is given.
+    set added [insert_buffer -buffer_cell [lindex $::env(TOP_LATE_CAPTURE_CELLS) 0] -load_pins [clock_pin $flop] \
+      -location $location -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_clk]
+    set best ""
+    set best_input $input
+    foreach cell $::env(TOP_LATE_CAPTURE_CELLS) {
+      replace_cell $added $cell
+      lassign [capture_slacks $flop] now_input now_launched now_hold
+      set lag [expr {[arrival [clock_pin $flop] slow] - $::register_mean}]
+      if {$now_launched >= $::env(TOP_SETUP_MARGIN) && $now_hold >= $::env(TOP_LATE_CAPTURE_HOLD)
+          && $lag <= $::env(TOP_LATE_CAPTURE_LAG) && $now_input > $best_input} {
+        set best $cell
+        set best_input $now_input
+      }
+      if {$now_input >= $::env(TOP_LATE_CAPTURE_TARGET)} {
+        break
+      }
+    }
+
+    # No size helps: the cell comes out again.
+    if {$best eq ""} {
+      set added_inst [sta::sta_to_db_inst $added]
+      set output [[$added_inst findITerm X] getNet]
+      set input_net [[$added_inst findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $added_inst
+      odb::dbNet_destroy $output
+      break
+    }
+    replace_cell $added $best
+    lassign [capture_slacks $flop] input launched hold
+    puts [format "  %s %s: input %.3f, launched %.3f, hold %.3f ns, clock %+.3f ns from the register mean" \
+      [get_full_name $added] $best $input $launched $hold [expr {[arrival [clock_pin $flop] slow] - $::register_mean}]]
+    incr count
+  }
+  return $count
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+  if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set register_mean [mean_arrival $register_pins slow]
+
+# The flops are gathered first, since an edit leaves the found paths invalid.
+set capture_flops {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -slack_max $::env(TOP_LATE_CAPTURE_TARGET) \
+    -group_path_count 20 -endpoint_path_count 1] {
+  set flop [[$path_end pin] instance]
+  if {$flop ni $capture_flops && [[sta::sta_to_db_inst $flop] findITerm CLK] ne "NULL"} {
+    lappend capture_flops $flop
+  }
+}
+set late 0
+foreach flop $capture_flops {
+  incr late [late_capture $flop late_capture_[lsearch $capture_flops $flop]]
+}
+puts "Late capture cells: $late, on [llength $capture_flops] flops examined"
 report_slack "Edited, on the extracted wires and estimates for new nets"
 
-# Only new and resized cells move
-set changed {}
-set locked {}
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [cell_nets $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
-  }
-  lappend changed $inst
-  foreach {pin net} [lindex $now 1] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 1] {
-      dict set touched $net 1
-    }
-  }
-}
-dict for {name cell} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach {pin net} [lindex $cell 1] {
-      dict set touched $net 1
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-puts "New, resized or rewired cells: [llength $changed]"
+legalize_changed $before
 
 # Reroute every net whose pins changed
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "Wires destroyed: $rerouted"
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_fix.rpt
-filler_placement $::env(TOP_FILL_CELLS)
-global_connect
-set_thread_count $::env(TOP_ROUTE_THREADS)
-detailed_route -output_drc $reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  remove_fillers
-  repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-  filler_placement $::env(TOP_FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
-}
-set_thread_count 4
-check_antennas -report_file $reports/antennas_fix.rpt
+destroy_changed $before
+route_changed fix
 write_db $::env(TOP_FIX_OUTPUT).odb
 
 # Extracted result
@@ -167,3 +226,27 @@ read_sdc $::env(TOP_SDC)
 set_case_analysis 0 $test_pins
 report_slack "Buffered, rerouted and extracted, test pins low"
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Slew and load after the reroute
+# Diodes and rerouted wires can push a few pins over their limits again, as
+# in the first full sign-off, so the extracted result is repaired and
+# rerouted again while any is left.
+set rounds 0
+while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+       && $rounds < $::env(TOP_FIX_ELECTRICAL_ROUNDS)} {
+  incr rounds
+  set before [snapshot]
+  remove_fillers
+  unset_case_analysis $test_pins
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+  legalize_changed $before
+  destroy_changed $before
+  route_changed fix_$rounds
+  write_db $::env(TOP_FIX_OUTPUT).odb
+  extract_corners $::env(TOP_FIX_OUTPUT)
+  read_sdc $::env(TOP_SDC)
+  set_case_analysis 0 $test_pins
+  report_slack "Electrical round $rounds, rerouted and extracted, test pins low"
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+puts "Slew and load misses left: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"

@@ -1,0 +1,153 @@
+# Edits on the routed clutter_gen: legalize, reroute, antennas
+
+# Each cell's master, place, orientation and nets by pin, to find every net
+# whose pins change.
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# New and resized cells are legalized among locked neighbours.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Wires of every net whose pins changed or moved are destroyed.
+proc destroy_changed {before} {
+  set block [ord::get_db_block]
+  set after [snapshot]
+  set touched {}
+  dict for {name cell} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
+      continue
+    }
+    foreach {pin net} [lindex $cell 3] {
+      dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $cell 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "[dict size $touched] nets touched, $destroyed wires destroyed"
+}
+
+# Route, filler and antennas
+# A fresh session holds no global routes for the incremental router to start
+# from, and it spent over ten minutes in maze routing here. A full global
+# route takes about a minute and gives guides to every net, and the detailed
+# router starts from the wires that are left.
+proc route_changed {tag} {
+  set block [ord::get_db_block]
+  set reports $::env(TOP_REPORTS)
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_$tag.rpt
+  filler_placement $::env(TOP_FILL_CELLS)
+  global_connect
+  set_thread_count $::env(TOP_ROUTE_THREADS)
+  detailed_route -output_drc $reports/drc_$tag.rpt -droute_end_iter 64 -verbose 1
+
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(TOP_ECO_ANTENNA_ROUNDS)} {
+    remove_fillers
+    repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    filler_placement $::env(TOP_FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $reports/drc_$tag.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
+
+  # Pins that diodes don't mend
+  # A diode legalized away from its pin can leave the first metal of a long
+  # net unprotected, and the same pin came back after every pass. A strong
+  # buffer beside each such pin takes the long wire on its larger gate.
+  if {[check_antennas -report_file $reports/antennas_$tag.rpt]} {
+    set file [open $reports/antennas_$tag.rpt]
+    set pins {}
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst_name pin_name]} {
+        lappend pins $inst_name $pin_name
+      }
+    }
+    close $file
+    remove_fillers
+    set fixed_nets {}
+    set index 0
+    foreach {inst_name pin_name} [lsort -unique -stride 2 $pins] {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      lappend fixed_nets [[$iterm getNet] getName]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -load_pins [get_pins $inst_name/$pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name antenna_buffer_${tag}_$index -net_name antenna_buffer_${tag}_$index
+      lappend fixed_nets [[$iterm getNet] getName]
+      incr index
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_${tag}_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name [lsort -unique $fixed_nets] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "$tag: [expr {[llength $pins] / 2}] antenna pins buffered"
+    global_connect
+    global_route -congestion_iterations 100
+    filler_placement $::env(TOP_FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $reports/drc_$tag.rpt -droute_end_iter 64 -verbose 1
+  }
+  set_thread_count 4
+  check_antennas -report_file $reports/antennas_$tag.rpt
+}
