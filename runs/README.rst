@@ -16,11 +16,13 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-22      top         route   -0.990     -11.06     -0.015     0         0      365,355      2026-12-22-top-route
 12-23      top         eco     -0.040     -0.040     +0.070     0         0      n/a          2026-12-23-top-closure
 12-23      top         final   -0.169     -0.169     +0.062     0         0      380,391      2026-12-23-top-closure
+12-23      tile        final   +0.958     0          +0.007     0         0      320,973      2026-12-23-top-rebuild
+12-23      top         final   +0.115     0          +0.063     0         0      382,857      2026-12-23-top-rebuild
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
 the third after the head's two candidates were formed ahead of ``out_ready``.
 
 The top rows of 12-23 are on the routed tile's views. The eco row is the repair round's extraction, and the final
-row is sign-off's figure after the fix stage. ``signoff.csv`` holds each level's main sign-off figures, written by
+row is sign-off's figure after the fix stage. The last two rows are the rebuild on a new machine. ``signoff.csv`` holds each level's main sign-off figures, written by
 ``signoff run ... --record``.

@@ -6,48 +6,54 @@ three pulse lanes, look up sine and cosine, scale by the patch gain and sum over
 holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a tile and the output FIFO, and sends one
 96-bit word of three complex samples for every ring, one ring every 16 cycles.
 
-<img src="runs/2026-12-23-top-closure/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
+<img src="runs/2026-12-23-top-rebuild/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
 
 The design is not signed off yet. The tile has passed its full sign-off run (SIGNOFF PASS). The top is routed and
-has been through a full sign-off run, which fails on one setup path (-0.169 ns), three electrical pins, one antenna
-net, the RTL and equivalence comparisons and one crossing. DRC, LVS, IR drop, clocks, grid and the level check pass.
+meets setup (+0.115 ns) and hold (+0.063 ns) in both modes, and its full sign-off run fails on four pins over the
+fanout limit, which leave the electrical check open, and on pending rows that no longer fail. DRC, LVS, IR drop,
+the RTL and equivalence comparisons, crossings, clocks, grid and the level check pass.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +0.958 ns signed off; top -0.169 ns on one endpoint (open) | tile sign-off 2026-12-22, top sign-off 2026-12-23 |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.007 ns; top +0.062 ns | same runs |
-| Flat timing across the tiles | setup and hold on every neighbour path | tile-to-tile hold at fast 0.475 ns or more, setup 4.985 ns or more; every boundary path met in func and shift | `make flat-timing`, 2026-12-23 |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.835 ns and 0.688 ns (flat, slow, OCV, common path credited) | `make clock-sinks`, 2026-12-23 |
-| Tile clock pins | within 50 ps | 38 ps | same run |
-| Tile port registers | within 50 ps of the tile mean | 57 ps (open) | same run |
-| SRAM clock lead | 0.3 ns ahead of the register mean | 0.284 to 0.348 ns on both levels' mean | same run |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +0.958 ns; top +0.115 ns (func), +0.260 ns (shift) | tile sign-off 2026-12-22, rebuilt 2026-12-23; top sign-off 2026-12-23 (rebuild) |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.007 ns; top +0.063 ns | same runs |
+| Flat timing across the tiles | setup and hold on every neighbour path | tile-to-tile hold at fast 0.497 ns or more, tile 3 to top 0.154 ns; every boundary path met in func and shift | `make flat-timing`, 2026-12-23 rebuild |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.902 ns and 0.613 ns (flat, slow, OCV, common path credited) | `make clock-sinks`, 2026-12-23 rebuild |
+| Tile clock pins | within 50 ps | 10 ps (flow report) | top final stage, same rebuild |
+| Tile port registers | within 50 ps of the tile mean | 57 ps (open) | `make clock-sinks`, same rebuild |
+| SRAM clock lead | 0.3 ns ahead of the register mean | 0.283 to 0.325 ns (flow report), passes in the flat check | same rebuild |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
-| Scan shift, both clocks | 40 ns, every chain | every chain shifts through (tile 436/437/436/436/35 flops, top 2521/2525/2521/2520/203) | `make scan-sim`, 2026-12-23 |
+| Scan shift, both clocks | 40 ns, every chain | every chain shifts through (tile 436/437/436/436/35 flops, top 2519/2523/2519/2518/203) | `make scan-sim`, 2026-12-23 rebuild |
 | Four-state reset | no control output unknown after reset | none unknown at 463 clk and 98 ring_clk edges | `make four-state` |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,134 all, 11,413 without buffers; 85,223 over both levels | top synthesis, top sign-off |
-| Utilization | tile 58%, top's regions 52% at the start | tile 56.6%, feeder band 64.3%, memory band 63.8% routed | `make own-checks`, 2026-12-23 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized | top synthesis, 2026-12-23 rebuild |
+| Utilization | tile 58%, top's regions 52% at the start | tile 56.6%, feeder band 64.8%, memory band 61.4% routed | `make own-checks`, 2026-12-23 rebuild |
 | Channels between tiles | at most 20 um, pins aligned | 19.68 um, 666 pin pairs aligned | same run |
-| Hold buffers | under 8% of cell area | tile 4.30%, top 2.68% | same run |
+| Hold buffers | under 8% of cell area | tile 4.30%, top 2.98% | same run |
 | Static IR drop | 1.0% tile plus 2.0% top, 3% in all | tile 0.258% + top 0.157% = 0.416% | same run, from both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, with every failing check listed in `signoff/pending` | 2026-12-22 and 2026-12-23 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (fanout on 4 pins open; stale pending rows), every miss listed in `signoff/pending` | 2026-12-23 |
 
-Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2097.90 um. The runs behind each figure are in `runs/`.
+Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2101.68 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
-The open items stand in `signoff/pending` with their figures. The top's last setup miss is one input path from
-`load_valid` whose capturing flop is clocked 0.27 ns before the register mean. The fix stage that put a buffer at every
-port left three electrical pins and one antenna net behind. The equivalence check fails on the tile-0 scan inputs,
-because the top's own scan flops are stitched ahead of tile 0. The RTL comparison fails on 77 registers of the gain
-pass, next to register arrays that synthesis renamed or merged, which is the likely cause but not yet confirmed. The sequencer's decoded state feeds the status synchronizer
-through logic, a design fault that the crossing check found. The tile's port registers spread 57 ps from the tile mean
-against 50, and the stricter antenna deck flagged two gates above a ratio of 220. The tile's fast hold has only 7 ps
-to spare.
+The open items stand in `signoff/pending` with their figures. Four pins of the top drive more than the fanout limit
+of 8, among them the root buffer of the ring_clk register tree. The tile's port registers spread 57 ps from the tile
+mean against 50, which the tile's own clock tree sets. The stricter antenna deck, which the sign-off command does not
+run, flags three gates above a ratio of 220, the two largest beside tile 3's south edge. The tile's fast hold has
+only 7 ps to spare. The sign-off run of 2026-12-23 also failed on five pending rows (slack, antenna, equiv, rtl,
+crossings) under which nothing fails any more, and those rows were removed after it.
 
-The RTL is not frozen yet, because the crossing and RTL comparison faults above call for RTL changes.
+The fix stage counts an antenna diode on a port net as logic, so 33 ports got a second buffer in the rebuild, and
+the repair round can still place an `sg13g2_buf_1` in front of a long net, which the fix stage then repairs. Both
+are known weaknesses of the flow, not of the design.
+
+## RTL freeze
+
+The RTL is frozen at commit 873fdf6. Its sign-off run passes the bench, gate-level simulation, equivalence, RTL
+comparison and crossing checks. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
