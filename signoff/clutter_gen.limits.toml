@@ -79,3 +79,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_ring_interval_cycles"
 max = 16.0
+
+# outline at RTL freeze: the tile row, three SRAM rows and the top's own bands from 52%
+[[goal]]
+figure = "die_area_um2"
+max = 5000000

@@ -30,3 +30,8 @@ ir_drop_pct = 1.0              # the tile's share of the 3% static drop
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# outline at RTL freeze: two rows high by one wide at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 590000
