@@ -16,6 +16,7 @@ export TILE_CTS_PORT_SPREAD = 0.03
 export TILE_SETUP_MARGIN = 0.1
 export TILE_HOLD_MARGIN = 0.12
 export TILE_ECO_HOLD_MARGIN = 0.15
+export TILE_ECO_PORT_SPREAD = 0.035
 export TILE_HOLD_BUFFER_PERCENT = 8
 
 # Routing
@@ -37,7 +38,7 @@ TILE_CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF
 TILE_ROUTE_SETTINGS = $(foreach name,ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ANTENNA_CELL ROUTE_MIN_SLACK \
 	SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
 TILE_ECO_SETTINGS = $(foreach name,ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ANTENNA_CELL ECO_HOLD_MARGIN \
-	HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
+	ECO_PORT_SPREAD CTS_LEAF_SIZES HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
 TILE_FINAL_SETTINGS = FILL_CELLS=$(TILE_FILL_CELLS)
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-signoff
@@ -69,14 +70,15 @@ define settings_stamp
 		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
-$(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/3_place.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/cts.tcl FORCE
+$(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/3_place.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/port_clock.tcl \
+		flow/tile/cts.tcl FORCE
 	$(call settings_stamp,$(TILE_CTS_SETTINGS))
 
 $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/route.tcl FORCE
 	$(call settings_stamp,$(TILE_ROUTE_SETTINGS))
 
 $(TILE_STAMPS)/eco.sha: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef $(TILE_SDC) flow/common.mk \
-		flow/tile/load.tcl flow/tile/eco.tcl FORCE
+		flow/tile/load.tcl flow/tile/port_clock.tcl flow/tile/eco.tcl FORCE
 	$(call settings_stamp,$(TILE_ECO_SETTINGS))
 
 $(TILE_STAMPS)/final.sha: $(TILE_BUILD)/5_eco.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/finish.tcl FORCE

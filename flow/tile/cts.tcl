@@ -17,41 +17,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 detailed_placement
 
 # Port registers
-set port_registers {}
-foreach path_end [find_timing_paths -from [get_ports {west_* feed_*}] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  dict set port_registers [get_full_name [[$path_end pin] instance]] 1
-}
-foreach path_end [find_timing_paths -to [get_ports east_*] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  dict set port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]] 1
-}
-
-proc mean_latency {pins} {
-  sta::worst_slack_cmd max
-  set sums {}
-  foreach pin $pins {
-    dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-      if {![dict exists $sums $corner]} { dict set sums $corner 0.0 }
-      dict set sums $corner [expr {[dict get $sums $corner] + $seconds * 1e9}]
-    }
-  }
-  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
-}
-
-proc offset_from {pins target} {
-  set offset 0.0
-  dict for {corner latency} [mean_latency $pins] {
-    set offset [expr {max($offset, abs($latency - [dict get $target $corner]))}]
-  }
-  return $offset
-}
-
-proc clock_driver {pin} {
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] eq "output"} { return [$other instance] }
-  }
-}
+source flow/tile/port_clock.tcl
+set port_registers [find_port_registers]
 
 # replace_cell leaves the reduced parasitics of both nets at the buffer
 # stale, which put a downsized leaf 60 ps early, so both are estimated again.
@@ -75,18 +42,8 @@ proc resize_clock_buffer {inst cell} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sinks [dict keys [dict get [::clock_arrival::latencies] clk]]
-set port_pins {}
-foreach pin $sinks {
-  if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend port_pins $pin }
-}
-
-proc leaf_groups {port_pins} {
-  set leaves {}
-  foreach pin $port_pins {
-    dict lappend leaves [get_full_name [clock_driver $pin]] $pin
-  }
-  return $leaves
-}
+set port_pins [port_clock_pins $port_registers $sinks]
+report_port_clock "Tree built" $sinks $port_pins
 
 proc size_leaves {leaves sinks} {
   set target [mean_latency $sinks]
@@ -171,11 +128,7 @@ size_leaves $leaves $sinks
 set target [mean_latency $sinks]
 set staged 0
 dict for {driver pins} $leaves {
-  set early 1
-  dict for {corner latency} [mean_latency $pins] {
-    if {$latency > [dict get $target $corner] - $::env(TILE_CTS_PORT_SPREAD)} { set early 0 }
-  }
-  if {!$early} continue
+  if {[lead_on $pins $target] < $::env(TILE_CTS_PORT_SPREAD)} continue
   lassign [[sta::sta_to_db_inst [get_cells $driver]] getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr staged [try_clock_buffer [get_pins $driver/A] $location $::env(TILE_CTS_DELAY_SIZES) clkbuf_delay_$staged \
@@ -187,6 +140,7 @@ puts "Early leaves given a delay stage: $staged"
 size_leaves $leaves $sinks
 detailed_placement
 estimate_parasitics -placement
+report_port_clock "Trimmed" $sinks $port_pins
 
 # Port budgets against the built tree
 # The SDC is read again with the tree in place, so at_mean_arrival ties every

@@ -31,12 +31,47 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 report_slack "Routed"
 
-# Hold repair
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Port register latency on the extracted tree
+# Routing moves port registers up to 10 ps from where the tree stage left
+# them on estimated wires, so the leaf drivers of groups still further than
+# TILE_ECO_PORT_SPREAD from the mean of all sinks are sized again. The
+# extracted wires stay on both nets of a resized driver, and the nets are
+# rerouted with the hold buffers below.
+source flow/tile/port_clock.tcl
+set sinks [dict keys [dict get [::clock_arrival::latencies] clk]]
+set port_pins [port_clock_pins [find_port_registers] $sinks]
+report_port_clock "Routed" $sinks $port_pins
+set target [mean_latency $sinks]
+set resized 0
+dict for {driver pins} [leaf_groups $port_pins] {
+  set inst [get_cells $driver]
+  set original [get_property $inst ref_name]
+  if {$original ni $::env(TILE_CTS_LEAF_SIZES)} continue
+  set best_offset [offset_from $pins $target]
+  if {$best_offset <= $::env(TILE_ECO_PORT_SPREAD)} continue
+  set best_cell $original
+  foreach cell $::env(TILE_CTS_LEAF_SIZES) {
+    replace_cell $inst $cell
+    set offset [offset_from $pins $target]
+    if {$offset < $best_offset - 0.002} {
+      set best_offset $offset
+      set best_cell $cell
+    }
+  }
+  replace_cell $inst $best_cell
+  if {$best_cell ne $original} { incr resized }
+}
+puts "Leaf drivers of port registers resized on the extracted tree: $resized"
+report_port_clock "Trimmed" $sinks $port_pins
+report_slack "Trimmed"
+
+# Hold repair
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(TILE_HOLD_BUFFER_PERCENT)
 detailed_placement
@@ -47,7 +82,7 @@ check_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
