@@ -8,7 +8,14 @@ R1 to R17 are the faults found then. Rows S1 to S6 come from a second
 check of the interface contract and the reset scheme. Each row gives the
 failing case, its severity, the fix now in the design and what covers it.
 Runs named ``test=...`` are runs of the top testbench unless marked as the
-tile bench. Coverage marked planned has not run yet, and a bench run named as passed passed in the sign-off bench check of that date.
+tile bench. The top sign-off is the top's sign-off run recorded in
+runs/2026-12-23-top-rebuild. Its bench check passed all nine runs of the
+top testbench, and its gate-level check passed them again on the
+synthesized and the final netlist from four initial states. The tile
+sign-off is the tile's sign-off run of the same rebuild (SIGNOFF PASS),
+which passed the three runs of the tile bench in the same two ways. An
+entry that names neither says where its check ran, or that it has not
+run.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +37,7 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
        active.
      - ``test=workload`` (second dwell streamed in during the first, both
        checked), ``test=backpressure`` (header in several cycles of a run
-       with ``out_ready`` low). Passed in the bench runs of 2026-12-22.
+       with ``out_ready`` low). Both pass in the top sign-off.
    * - R2
      - Tile 0 has no west neighbour. With its west sum valid tied low, each
        ring closes without a west sum and raises the error bit, and with it
@@ -39,7 +46,7 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - The sequencer drives a zero sum with ``west_sum_valid`` into tile 0
        in its closing cycle, timed by ``TILE_DEPTH`` in ``clutter_pkg``.
      - ``test=workload`` reads the ERROR registers of all tiles as zero
-       after the run. Passed in the bench runs of 2026-12-22.
+       after the run. Passes in the top sign-off.
    * - R3
      - The misalignment error is a one-cycle ``clk`` pulse stored in
        ``ring_clk`` registers. Most events are missed, and the rest are
@@ -47,15 +54,20 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - medium
      - Sticky bit in the ``clk`` domain, synchronized as a level into
        ``ring_clk``, with the clear returned as a synchronized request.
-     - ``test=misalign`` of the tile bench, crossings check of
-       ``clutter_tile``. Tile bench passed on 2026-12-22. The crossings check has not run yet.
+     - ``test=misalign`` of the tile bench passes in the tile sign-off. The
+       crossings check of the same run finds no unlisted crossing and
+       passes the error bit and the clear toggle, each through its
+       two-flop synchronizer. The check looks at structure only.
    * - R4
      - ``feed_record`` carries the amplitude and pattern indices, which no
        tile reads, at a cost of 112 flops and 112 nets through the SRAM
        corridors.
      - medium
      - ``feed_record`` is the four unit-vector components (36 bits).
-     - Tile synthesis with no unread input. Planned.
+     - ``feed_record`` is 36 bits in the RTL (``RECORD_FEED_BITS``, four
+       components of 9 bits). The structure check of the tile sign-off
+       finds no unread input, and the tile's sign-off configuration lists
+       none as allowed.
    * - R5
      - The run is taken as finished when tile 0's last address issues,
        although feeder 3 reads for six more cycles. A record write for
@@ -66,14 +78,15 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
        beside the macro.
      - ``test=ring20`` (edge case: record write for tile 3 as the word after
        a run command, run command right after the last record word).
-       Passed in the bench runs of 2026-12-22.
+       Passes in the top sign-off.
    * - R6
      - A scene of fewer than 32 rings cannot be described, so stale or
        uninitialised records are swept and output.
      - medium
      - Ring count from 1 to 32 in the dwell header, used by the sequencer,
        feeders and gain pass.
-     - ``test=ring20`` (20-ring dwell checked word for word). Passed in the bench runs of 2026-12-22.
+     - ``test=ring20`` (20-ring dwell checked word for word). Passes in the
+       top sign-off.
    * - R7
      - A reset of one domain clears only its half of a crossing. A
        toggle request returning to 0 reads as a new transfer, a data
@@ -84,8 +97,14 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
        halves of every handshake. Crossing data registers have no reset and
        load only on a new request. Minimum reset length of 160 ns.
      - ``test=both_resets`` (``rst_n`` released in each ``clk`` cycle of a
-       SHIFT transfer), ``test=core_reset``, ``test=ring_reset``, crossings
-       check of both levels. Bench runs passed on 2026-12-22. The crossings check has not run yet.
+       SHIFT transfer), ``test=core_reset`` and ``test=ring_reset``, whose
+       reset pulses are 160 ns long, pass in the top sign-off. The
+       crossings checks of the tile sign-off and the top sign-off find no
+       unlisted crossing and pass every listed reset and synchronizer
+       crossing. The top's check still ended as failed, only because its
+       pending row no longer covered a failure, and the row was removed
+       after the run. The crossings checks look at structure only, so the
+       clearing of both halves rests on the bench runs.
    * - R8
      - After one reset alone, ring readback and the values the core uses
        differ, and nothing sends them again.
@@ -93,7 +112,7 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - The ring side resends the control set after either reset, and the
        core applies it between runs.
      - ``test=core_reset``, ``test=ring_reset`` (readback and a run after
-       each). Passed in the bench runs of 2026-12-22.
+       each). Both pass in the top sign-off.
    * - R9
      - ``rst_n`` asserted just after an SRAM write edge clears the address
        flops inside the macro's hold window (up to 1.4 ns), so the word
@@ -102,7 +121,8 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - SRAM address, data and mask flops have no reset. The enables take a
        reset asserted and released on ``clk``.
      - ``test=core_reset`` (reset during a load burst and during the gain
-       pass, then a run checked without reloading). Passed in the bench runs of 2026-12-22.
+       pass, then a run checked without reloading). Passes in the top
+       sign-off.
    * - R10
      - A 16-bit pulse index wraps after a fraction of a turn when the
        increment has 20 fraction bits, which puts a phase step of up to
@@ -111,7 +131,8 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - medium
      - 20-bit pulse index, phase product kept modulo 2^20.
      - ``test=wrap`` (dwells across the index wrap at increment 1 and at
-       the largest velocities and unit vectors). Passed in the bench runs of 2026-12-22.
+       the largest velocities and unit vectors). Passes in the top
+       sign-off.
    * - R11
      - The first frame after a ring reset reaches nodes still in reset and
        loses its first bytes. Its tail is decoded as a new frame and writes
@@ -121,24 +142,31 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
        cut frame is dropped whole. ``ring_in_ready`` stays low until every
        node has left reset.
      - ``test=ring_reset`` (frame in the first cycle after
-       ``ring_in_ready`` rises, cut frames), ``test=resets`` of the tile
-       bench. Passed in the bench runs of 2026-12-22.
+       ``ring_in_ready`` rises, cut frames) passes in the top sign-off, and
+       ``test=resets`` of the tile bench in the tile sign-off.
    * - R12
      - A memory band of 90 um leaves 10 um between its two 40 um halos,
        room for about 130 flops against about 420 read and write pipeline
        flops.
      - high
      - Memory band of 150 um, which also holds the gain pass.
-     - Top floorplan check script (utilization of the top regions at the
-       first placement). Passed at the placement run of 2026-12-22 (feeder band 54.3%, memory band 54.3%).
+     - Top floorplan check (``make top-check``) at the first placement:
+       feeder band and memory band at 54.3% (runs/2026-12-22-placement).
+       On the routed top of the rebuild the area check of
+       ``make own-checks`` passes with the memory band at 61.4% and the
+       feeder band at 64.8%, within 46.0% to 66.7%
+       (runs/2026-12-23-top-rebuild).
    * - R13
      - The logic of the top itself needs about 350,000 um² at 52%, and
        the bands give about 213,000 um².
      - high
      - Bands sized from area, die about 2.1 x 1.95 mm, unused area
        blocked, heights re-derived from the first synthesis.
-     - Top floorplan check script (utilization of the top regions).
-       Passed at the placement run of 2026-12-22 (feeder band 54.3%, memory band 54.3%).
+     - Top floorplan check (``make top-check``) at the first placement:
+       both bands at 54.3% (runs/2026-12-22-placement). The area check of
+       ``make own-checks`` on the routed top of the rebuild: feeder band
+       64.8% and memory band 61.4%, within 46.0% to 66.7%
+       (runs/2026-12-23-top-rebuild).
    * - R14
      - With rows 1 and 2 abutted, the only open column through both is
        63 um, about 158 usable tracks, against about 430 nets.
@@ -147,8 +175,14 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
        cross), two corridors in row 2 and a 40 um routing channel between
        rows 1 and 2.
      - Track counts in *Specification of the clutter generator*, section
-       Corridors, and congestion at the first global route of the top.
-       Track counts done. A trial global route of the first placement had no overflow.
+       Corridors. Global route had no overflow on the first placement
+       (runs/2026-12-22-placement) and in the routed runs of
+       runs/2026-12-22-top-route and runs/2026-12-23-top-closure. The
+       first route of the rebuild overflowed over tiles 0 and 1, where the
+       nets of port buffers left in the west strip crossed the tiles, and
+       the route after those buffers were fenced had none
+       (runs/2026-12-23-top-rebuild). The routing check of the top
+       sign-off finds 0 violations, opens and shorts.
    * - R15
      - An SRAM clock lead of 0.5 ns, OCV on the unshared branches and a
        50 ps spread of port registers give 0.72 to 0.78 ns of skew, over
@@ -157,28 +191,36 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - Lead of 0.3 ns, registers at most 0.2 ns after the mean, skew budget
        0.3 + 0.2 + 0.2 ns, about one delay cell on each SRAM input.
      - Skew and insertion script over every sink of both levels
-       (``make clock-sinks``): skew 0.688 ns with the common path credited
-       and insertion 2.835 ns on the routed top of 2026-12-23. Hold-buffer
-       share script: tile 4.30%, top 2.68%.
+       (``make clock-sinks``) on the rebuild: skew 0.613 ns with the common
+       path credited, insertion 2.902 ns, SRAM lead 0.275 to 0.317 ns and
+       tile clock pin spread 0.011 ns, all within the plan. The check
+       fails on the tile's port registers (R17). The top's clock report of
+       its final stage puts the latest register 0.094 ns after the mean.
+       Hold-buffer share (``make own-checks``): tile 4.30%, top 2.98%
+       (runs/2026-12-23-top-rebuild).
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.
      - medium
      - Narrow vertical Metal4 straps join each rail to the Metal5 straps,
        with their track cost counted.
-     - ``check_power_grid`` in the tile flow, and the grid and static drop
-       checks of the tile's sign-off run, which pass with 0.258% against
-       1.0%.
+     - The grid check of the tile sign-off finds every VDD and VSS shape
+       connected, and its static drop is 0.258% on VDD and 0.217% on VSS
+       against 1.0%, as in runs/2026-12-22-tile-route. The tile flow does
+       not run ``check_power_grid``. The tile floorplan check counts the
+       rails joined through Metal4, but no run record holds its output.
    * - R17
      - Neighbour hold across a channel has under 200 ps of margin at the
        fast corner.
      - medium
      - Tile clock pins within 50 ps of each other, port registers within
        50 ps of the tile mean.
-     - Flat timing of all four tiles (``make flat-timing``): hold between
-       neighbouring tiles 0.475 ns or more at the fast corner on the routed
-       top of 2026-12-23. The port registers lie up to 57 ps from their
-       tile's mean, which is still open.
+     - Flat timing of all four tiles (``make flat-timing``, both modes) on
+       the rebuild: every boundary path meets setup at slow and hold at
+       slow and fast, with hold between neighbouring tiles 0.497 ns or more
+       at fast (runs/2026-12-23-top-rebuild). The port registers lie up to
+       57 ps from their tile's mean against 50 ps (``make clock-sinks``,
+       same rebuild), which is still open.
    * - S1
      - A second dwell header while one is pending holds ``load_ready`` low.
        The run command that would use the first header is queued behind
@@ -186,7 +228,8 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - high
      - A complete header overwrites the pending one.
      - ``test=ring20`` (edge case: two headers before a run),
-       ``test=backpressure`` (header loaded during a run). Passed in the bench runs of 2026-12-22.
+       ``test=backpressure`` (header loaded during a run). Both pass in the
+       top sign-off.
    * - S2
      - With the core reset asserted asynchronously, the top's request
        registers can change in the middle of a cycle and write a wrong word
@@ -195,7 +238,7 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - The top's ``clk`` logic uses a reset asserted and released on
        ``clk``. Only ``load_ready`` and ``out_valid`` fall asynchronously.
      - ``test=core_reset`` (reset during a load burst and during the gain
-       pass, then a rerun). Passed in the bench runs of 2026-12-22.
+       pass, then a rerun). Passes in the top sign-off.
    * - S3
      - After a core reset in the middle of a load burst, the leftover data
        words of the burst are decoded as commands.
@@ -203,13 +246,14 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - The loader drops words until ``load_valid`` has been low for one
        cycle.
      - ``test=core_reset`` (cut burst dropped, a word offered in the first
-       cycle after ``load_ready`` rises). Passed in the bench runs of 2026-12-22.
+       cycle after ``load_ready`` rises). Passes in the top sign-off.
    * - S4
      - The tail of a ring frame cut by a reset is taken as a new frame.
      - high
      - The ring entry drops bytes until ``ring_in_valid`` has been low for
        one cycle, and the previous-valid flag of each node resets to 1.
-     - ``test=ring_reset``, ``test=resets`` of the tile bench. Passed in the bench runs of 2026-12-22.
+     - ``test=ring_reset`` passes in the top sign-off, and ``test=resets``
+       of the tile bench in the tile sign-off.
    * - S5
      - The first run after a reset can start before the control set has
        been resent, so it runs with a SHIFT value that readback does not
@@ -218,7 +262,7 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - A run command waits for the control set and while the ring domain
        is in reset.
      - ``test=control`` (run command right after a core reset),
-       ``test=ring_reset``. Passed in the bench runs of 2026-12-22.
+       ``test=ring_reset``. Both pass in the top sign-off.
    * - S6
      - Neighbour hold at the fast corner leaves no room for OCV, and the
        20 um channel cannot take buffers.
@@ -226,5 +270,10 @@ tile bench. Coverage marked planned has not run yet, and a bench run named as pa
      - A tile hold budget of -0.2 ns at the west pins allows for the
        neighbour's skew and OCV, so a delay cell sits between each west
        data pin and its port register.
-     - Flat timing of all four tiles at the fast corner, hold of
-       ``clutter_tile`` at the fast corner. Planned. The tile SDC carries the -0.2 ns input hold budget.
+     - Flat timing of all four tiles (``make flat-timing``, both modes) on
+       the rebuild meets hold at the fast corner on every boundary path,
+       0.497 ns or more between neighbouring tiles, 0.396 ns or more from
+       the feeders to the tiles' south pins and 0.154 ns from tile 3 to the
+       top (runs/2026-12-23-top-rebuild). The tile sign-off meets hold at
+       the fast corner by +0.007 ns, on a feed input, with the -0.2 ns
+       input hold budget of the tile's constraints.
