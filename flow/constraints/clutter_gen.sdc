@@ -44,6 +44,7 @@ if {$mode eq "shift"} {
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
 
 # port budgets from the mean register arrival
 source /opt/signoff/sdc.tcl

@@ -72,12 +72,12 @@ TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g
 TOP_CTS_SETTINGS = $(foreach name,TILE_LATENCY_SLOW TILE_LATENCY_FAST TILE_CLOCK_LOAD CLOCK_ROOT_CELL CLOCK_TRUNK_CELL \
 	CLOCK_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_DELAY_CELLS CLOCK_TAP_CELL \
 	CLOCK_TAP_DELAY CLOCK_WIRE_DELAY CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SRAM_LEAD CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN \
-	HOLD_BUFFER_PERCENT DONT_USE,"$(name)=$(TOP_$(name))")
+	HOLD_BUFFER_PERCENT DONT_USE REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER,"$(name)=$(TOP_$(name))")
 TOP_ROUTE_SETTINGS = $(foreach name,MAX_ROUTING_LAYER CLOCK_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 DIODE_CELL \
 	ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_MIN_SETUP ROUTE_MIN_HOLD SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
-	SLEW_MARGIN CAP_MARGIN ROUTE_THREADS,"$(name)=$(TOP_$(name))")
+	SLEW_MARGIN CAP_MARGIN ROUTE_THREADS REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER,"$(name)=$(TOP_$(name))")
 TOP_ECO_SETTINGS = $(foreach name,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS ECO_ANTENNA_ROUNDS ANTENNA_BUFFER SLEW_MARGIN CAP_MARGIN \
-	HOLD_BUFFER_PERCENT CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SRAM_LEAD,"$(name)=$(TOP_$(name))")
+	HOLD_BUFFER_PERCENT CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SRAM_LEAD REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER,"$(name)=$(TOP_$(name))")
 
 # last setup misses
 export TOP_FIX_SLEW = 0.6
@@ -90,7 +90,7 @@ export TOP_LATE_CAPTURE_HOLD = 0.05
 export TOP_LATE_CAPTURE_LAG = 0.1
 TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN \
 	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
-	LATE_CAPTURE_LAG SETUP_MARGIN,"$(name)=$(TOP_$(name))")
+	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
 
 .PHONY: top-cts top-route top-eco top-fix top-final top-gds
 
@@ -103,19 +103,19 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 # stage keys
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/arrivals.tcl \
-		flow/top/cts.tcl flow/checks/clock_report.tcl top-always
+		flow/top/fanout.tcl flow/top/cts.tcl flow/checks/clock_report.tcl top-always
 	$(call top_key,$(TOP_CTS_SETTINGS),$(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/route.tcl top-always
+		flow/top/fanout.tcl flow/top/route.tcl top-always
 	$(call top_key,$(TOP_ROUTE_SETTINGS))
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/eco.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fanout.tcl flow/top/eco.tcl top-always
 	$(call top_key,$(TOP_ECO_SETTINGS))
 
 $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fix.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \

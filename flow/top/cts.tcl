@@ -78,6 +78,7 @@ set_dont_use $::env(TOP_DONT_USE)
 # earlier and 0.25 ns wider after routing.
 set_routing_layers -signal Metal2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
+source $::env(TOP_SCRIPTS)/fanout.tcl
 set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
@@ -230,6 +231,10 @@ clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_enable -repair_clock
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(TOP_CTS_BUF_DISTANCE)
+
+# The tree builder drops buffers on its shortest H-tree segments, which left
+# the ring_clk register root driving 16 leaf buffers.
+split_fanout $::env(TOP_MAX_FANOUT) tree
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -540,9 +545,12 @@ proc report_slack {title} {
 report_slack "Slack after the tree, before repair"
 
 # Repair
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+split_fanout $::env(TOP_MAX_FANOUT) repair
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
 source $::env(TOP_SCRIPTS)/extract.tcl
 source $::env(TOP_SCRIPTS)/reroute.tcl
+source $::env(TOP_SCRIPTS)/fanout.tcl
 set reports $::env(TOP_REPORTS)
 set round $::env(TOP_ECO_ROUND)
 
@@ -177,11 +178,14 @@ foreach sram $srams {
 # repaired with the pins free, since sign-off holds the test nets to their
 # limits in every mode and shift paths need hold repair too.
 set test_pins [get_ports {scan_en scan_mode}]
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis $test_pins
+unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+split_fanout $::env(TOP_MAX_FANOUT) eco_$round
 report_slack "Round $round, repaired on the extracted parasitics"
 
 legalize_changed $before

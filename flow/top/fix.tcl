@@ -15,6 +15,7 @@ source $::env(TOP_SCRIPTS)/wire_rc.tcl
 source $::env(TOP_SCRIPTS)/extract.tcl
 source $::env(TOP_SCRIPTS)/reroute.tcl
 source $::env(TOP_SCRIPTS)/arrivals.tcl
+source $::env(TOP_SCRIPTS)/fanout.tcl
 set reports $::env(TOP_REPORTS)
 
 proc report_slack {title} {
@@ -49,7 +50,13 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
     continue
   }
-  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] ne $::env(TOP_DIODE_CELL)} {
+      lappend cells [$master getName]
+    }
+  }
   if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
     continue
   }
@@ -71,14 +78,13 @@ puts "Ports buffered here: $index"
 # Slew and load
 # The antenna passes put diodes on long nets after their last repair, so
 # slew and load are repaired again on the extracted wires.
-# sg13g2_buf_1 is kept out here, because as a repeater on a 2 mm scan
-# output it gave slews of over 1 ns once routed.
-set_dont_use [get_lib_cells */sg13g2_buf_1]
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 
 # Setup on the new nets
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 
 # Buffers on slow nets
 # Repair on estimates places a gate well away from its load where the path
@@ -232,13 +238,16 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # in the first full sign-off, so the extracted result is repaired and
 # rerouted again while any is left.
 set rounds 0
-while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0
        && $rounds < $::env(TOP_FIX_ELECTRICAL_ROUNDS)} {
   incr rounds
   set before [snapshot]
   remove_fillers
   unset_case_analysis $test_pins
+  set_dont_use $::env(TOP_REPAIR_DONT_USE)
   repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+  unset_dont_use $::env(TOP_REPAIR_DONT_USE)
+  split_fanout $::env(TOP_MAX_FANOUT) fix_$rounds
   legalize_changed $before
   destroy_changed $before
   route_changed fix_$rounds
@@ -249,4 +258,4 @@ while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] 
   report_slack "Electrical round $rounds, rerouted and extracted, test pins low"
   report_check_types -max_slew -max_capacitance -max_fanout
 }
-puts "Slew and load misses left: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+puts "Slew, load and fanout misses left: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]"

@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 set_dont_use $::env(TOP_DONT_USE)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
+source $::env(TOP_SCRIPTS)/fanout.tcl
 
 # initial placement without ports
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
@@ -52,9 +53,14 @@ puts "Port buffers fenced into the feeder band: $fenced"
 global_placement -density $::env(TOP_PLACE_DENSITY)
 
 # electrical and setup repair
+# sg13g2_buf_1 is kept out of repair, because as a repeater on a long net it
+# slewed up to 4.6 ns once routed.
 estimate_parasitics -placement
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design
 repair_timing -setup
+unset_dont_use $::env(TOP_REPAIR_DONT_USE)
+split_fanout $::env(TOP_MAX_FANOUT) place 0
 
 # buffers into the bands
 # Repair buffers join the nearest band, so that its fence holds them too.

@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
 source $::env(TOP_SCRIPTS)/wire_rc.tcl
 source $::env(TOP_SCRIPTS)/extract.tcl
+source $::env(TOP_SCRIPTS)/fanout.tcl
 
 proc report_slack {title} {
   puts $title
@@ -85,10 +86,13 @@ report_slack "Slack at global route"
 # Repair on global-route parasitics
 # Diodes that antenna repair adds later load the nets again, so slew and
 # load are repaired with a margin.
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 global_route -start_incremental
+split_fanout $::env(TOP_MAX_FANOUT) route
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -96,6 +100,14 @@ report_slack "Slack after repair at global route"
 
 # Antennas
 repair_antennas $::env(TOP_DIODE_CELL) -iterations 3 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+
+# Diodes count as loads, so a net that they take over the fanout limit is
+# split again.
+global_route -start_incremental
+if {[split_fanout $::env(TOP_MAX_FANOUT) diode]} {
+  detailed_placement
+}
+global_route -end_incremental
 check_placement
 check_antennas -report_file $::env(TOP_REPORTS)/antennas_grt.rpt
 

@@ -54,6 +54,9 @@ export TOP_ADJUST_METAL5 = 0.15
 export TOP_PLACE_DENSITY = 0.6
 export TOP_PORT_BUFFER = sg13g2_buf_4
 export TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export TOP_REPAIR_DONT_USE = sg13g2_buf_1
+export TOP_MAX_FANOUT = 8
+export TOP_FANOUT_BUFFER = sg13g2_buf_4
 
 # wire parasitics for estimates
 # Layer resistance (kohm/um) is the platform's, capacitance (pF/um) is fitted
@@ -70,7 +73,7 @@ TOP_FLOORPLAN_SETTINGS = $(foreach name,UTILIZATION CHANNEL SRAM_HALO TILE_HALO 
 	SRAM_STRAP_OFFSET ADJUST_METAL2 ADJUST_METAL4,$(name)=$(TOP_$(name)))
 TOP_RC_SETTINGS = $(foreach name,LAYER_RC SIGNAL_WIRE_RC CLOCK_LAYERS_HV CORNER_CAP_SCALE,"$(name)=$(TOP_$(name))")
 TOP_PLACE_SETTINGS = $(foreach name,MAX_ROUTING_LAYER ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 \
-	PLACE_DENSITY PORT_BUFFER DONT_USE,$(name)=$(TOP_$(name))) $(TOP_RC_SETTINGS)
+	PLACE_DENSITY PORT_BUFFER DONT_USE REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER,"$(name)=$(TOP_$(name))") $(TOP_RC_SETTINGS)
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-always
 
@@ -106,7 +109,7 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key $(TOP_SDC) flow/top/load.tcl fl
 	$(call top_key,$(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/place.tcl \
-		flow/top/pins.tcl flow/top/scan.tcl flow/top/report.tcl top-always
+		flow/top/fanout.tcl flow/top/pins.tcl flow/top/scan.tcl flow/top/report.tcl top-always
 	$(call top_key,$(TOP_PLACE_SETTINGS))
 
 # synthesis
