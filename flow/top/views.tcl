@@ -29,6 +29,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name clutter_gen_$corner $out_dir/clutter_gen_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out_dir/clutter_gen.lef
 
+# Stamp both views with their source
 set origin "Written by 'make handoff' from $::env(TOP_FINAL_ODB) and $::env(TOP_VIEW_SPEF)"
 set lib_file $out_dir/clutter_gen_$corner.lib
 set file [open $lib_file]
@@ -37,4 +38,12 @@ close $file
 regsub {comment\s*: "";} $text "comment : \"$origin\";" text
 set file [open $lib_file w]
 puts -nonewline $file $text
+close $file
+
+set lef_file $out_dir/clutter_gen.lef
+set file [open $lef_file]
+set text [read $file]
+close $file
+set file [open $lef_file w]
+puts -nonewline $file "# Written by 'make handoff' from $::env(TOP_FINAL_ODB)\n$text"
 close $file
