@@ -4,6 +4,15 @@ set stage_input $::env(TILE_BUILD)/3_place.odb
 source flow/tile/load.tcl
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
+
+# Clock wires
+# With the platform's clock wire RC, port registers trimmed to within 33 ps
+# of the mean came out up to 55 ps from it on the extracted tile. Metal3 and
+# Metal4 RC, on which the tree is routed, put every port register within
+# 17 ps of its extracted offset.
+lassign $::env(TILE_CLOCK_WIRE_RC) h_resistance h_capacitance v_resistance v_capacitance
+set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+  -v_resistance $v_resistance -v_capacitance $v_capacitance
 estimate_parasitics -placement
 
 # Clock tree
