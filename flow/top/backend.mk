@@ -59,7 +59,9 @@ export TOP_DIODE_CELL = sg13g2_antennanp
 export TOP_ANTENNA_MARGIN = 10
 export TOP_ANTENNA_ROUNDS = 3
 export TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export TOP_ROUTE_MIN_SETUP = -0.15
+# Setup at global route reads pessimistic here: the rebuild of 2026-12-23
+# went from -0.109 ns after repair at global route to +0.112 ns extracted.
+export TOP_ROUTE_MIN_SETUP = -0.25
 export TOP_ROUTE_MIN_HOLD = -0.02
 export TOP_ROUTE_THREADS = 8
 
@@ -107,7 +109,7 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_SDC) flow/top/load.tcl flow/top
 	$(call top_key,$(TOP_CTS_SETTINGS),$(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/fanout.tcl flow/top/route.tcl top-always
+		flow/top/fanout.tcl flow/top/tile_edge.tcl flow/top/route.tcl top-always
 	$(call top_key,$(TOP_ROUTE_SETTINGS))
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \

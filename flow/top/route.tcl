@@ -33,9 +33,24 @@ proc report_slack {title} {
 
 # Antenna diodes at the tile edge
 # The tile abstract states no gate or diffusion area, so the router's
-# antenna check can't see a long wire that ends on a tile input or starts at
-# a tile output. A diode goes beside every tile input that a top cell drives,
-# and beside every top gate that a tile drives.
+# antenna check can't see a long wire that ends on a tile input. Each tile
+# input is rated as a gate of 0.0975 um2, the smallest gate of any pin in
+# the standard cell library, so that check_antennas and repair_antennas
+# catch a long top wire on it. The tile's own wire from pin to gate is not
+# counted, and the diodes below keep the top's share small.
+source $::env(TOP_SCRIPTS)/tile_edge.tcl
+foreach mterm [[$db findMaster clutter_tile] getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry 0.0975
+  }
+}
+
+# A diode goes beside every tile input and beside every top gate that a tile
+# drives. The halo under the tiles has no rows, and detailed placement left
+# input diodes up to 30 um from their pins, where the router often joined
+# them through Metal3 or above. Each input diode is therefore held on the
+# free site nearest to its pin. An input driven by the facing tile across a
+# channel gets none, as its wire is shorter than the way to the nearest row.
 set diode_master [$db findMaster $::env(TOP_DIODE_CELL)]
 set diode_count 0
 foreach tile [$block getInsts] {
@@ -47,32 +62,74 @@ foreach tile [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    set places {}
+    lassign [$iterm getAvgXY] found x y
     if {[$iterm isInputSignal]} {
+      set site [nearest_free_site $diode_master $x $y]
+      set reach [expr {$site eq {} ? 0 : [lindex $site 2]}]
       foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-          lappend places $iterm
-          break
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+          lassign [$other getAvgXY] found other_x other_y
+          if {abs($other_x - $x) + abs($other_y - $y) < $reach} {
+            set site {}
+          }
         }
+      }
+      if {$site ne {}} {
+        set diode [odb::dbInst_create $block $diode_master tile_diode_$diode_count]
+        [$diode findITerm A] connect $net
+        place_on_site $diode {*}[lrange $site 0 1]
+        incr diode_count
       }
     } elseif {[$iterm isOutputSignal]} {
       foreach other [$net getITerms] {
         if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-          lappend places $other
+          lassign [$other getAvgXY] found x y
+          set diode [odb::dbInst_create $block $diode_master tile_diode_$diode_count]
+          [$diode findITerm A] connect $net
+          $diode setLocation $x $y
+          $diode setPlacementStatus PLACED
+          incr diode_count
         }
       }
-    }
-    foreach place $places {
-      lassign [$place getAvgXY] found x y
-      set diode [odb::dbInst_create $block $diode_master tile_diode_$diode_count]
-      [$diode findITerm A] connect $net
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      incr diode_count
     }
   }
 }
 puts "Tile edge diodes: $diode_count"
+
+# Antenna diodes at the SRAM inputs
+# The kit's stricter deck adds the ratios of every layer up to the one it
+# checks and gives a diode credit only through the layers below that one. A
+# top wire on Metal3 into an SRAM pin, whose own Metal2 already reads a ratio
+# near 100, then passes the router's check by layer and fails the sum (up to
+# 254 on the rebuild of 2026-12-23). A diode on the free site nearest each
+# SRAM input joins the pin's net on Metal2.
+set sram_diodes 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set site [expr {$driven ? [nearest_free_site $diode_master $x $y] : {}}]
+    if {$site ne {}} {
+      set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
+      [$diode findITerm A] connect $net
+      place_on_site $diode {*}[lrange $site 0 1]
+      incr sram_diodes
+    }
+  }
+}
+puts "SRAM input diodes: $sram_diodes"
 global_connect
 detailed_placement
 check_placement
