@@ -160,7 +160,7 @@ run.
      - The logic of the top itself needs about 350,000 um² at 52%, and
        the bands give about 213,000 um².
      - high
-     - Bands sized from area, die about 2.1 x 1.95 mm, unused area
+     - Bands sized from area, die 2375.04 x 2101.68 um, unused area
        blocked, heights re-derived from the first synthesis.
      - Top floorplan check (``make top-check``) at the first placement:
        both bands at 54.3% (runs/2026-12-22-placement). The area check of

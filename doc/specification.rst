@@ -355,8 +355,10 @@ SRAM row 3               191.34       record memories of tiles 1 and 2, receive 
                                       pins north
 =======================  ===========  ===================================================
 
-The bands add to 1,904 um, and with the core margin the die is about
-2.1 x 1.95 mm. Unused area in the rows is blocked.
+The bands add to 1,904 um. With the core margins and the west and east
+strips beside the tile row, the floorplan gives a die of 2375.04 x
+2101.68 um (4.99 mm2, against the outline limit of 5 mm2). Unused area in
+the rows is blocked.
 
 The logic of the top itself starts at 52%. The feeder band has 130 um of
 rows below the tiles and the memory band 70 um between its halos, which
