@@ -8,7 +8,7 @@ export TILE_FINAL_ODB TOP_FINAL_ODB TILE_SIGNOFF TOP_SIGNOFF
 
 OWN_CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: own-checks own-checks-selftest own-check-pins own-check-channels own-check-hold own-check-area own-check-drop
+.PHONY: antenna-strict own-checks own-checks-selftest own-check-pins own-check-channels own-check-hold own-check-area own-check-drop
 
 own-checks:
 	bash scripts/own_checks.sh
@@ -21,3 +21,8 @@ own-check-pins own-check-channels own-check-hold own-check-area: own-check-%:
 
 own-check-drop:
 	python3 scripts/check_drop.py
+
+# The kit's antenna deck without its net-wide diode credit, on the top's GDS
+# with the tiles merged in. It takes about 15 minutes.
+antenna-strict: build/top/6_final.gds
+	python3 scripts/antenna_strict.py --gds $< --topcell clutter_gen --work build/antenna_strict

@@ -40,6 +40,7 @@ step scan_shift make scan-sim
 step four_state make four-state
 step flat_timing make flat-timing
 step clock_sinks make clock-sinks
+step antenna_strict make antenna-strict
 step own_checks make own-checks
 
 echo
