@@ -13,16 +13,16 @@ clutter_gen,setup_slack_ns,0.115246
 clutter_gen,synth_cells,12059
 clutter_gen,timed_endpoints,16480
 clutter_gen,wire_length_um,2.47595e+06
-clutter_tile,cell_area_um2,320973
+clutter_tile,cell_area_um2,321401
 clutter_tile,core_area_um2,567432
 clutter_tile,die_area_um2,585859
 clutter_tile,excepted_endpoints,472
 clutter_tile,exceptions,7
-clutter_tile,hold_slack_ns,0.007207
+clutter_tile,hold_slack_ns,0.040437
 clutter_tile,max_delays_ns,8.51
 clutter_tile,period_ns,8.51
-clutter_tile,power_mw,27.4265
-clutter_tile,setup_slack_ns,0.958201
+clutter_tile,power_mw,27.4711
+clutter_tile,setup_slack_ns,1.14892
 clutter_tile,synth_cells,19467
 clutter_tile,timed_endpoints,8018
-clutter_tile,wire_length_um,744825
+clutter_tile,wire_length_um,746537
