@@ -83,9 +83,9 @@ def main():
         args.work.mkdir(parents=True, exist_ok=True)
         deck = args.work / "strict.drc"
         strict_deck(kit_deck, deck)
-        report = args.work / f"{args.topcell}.lyrdb"
+        report = (args.work / f"{args.topcell}.lyrdb").resolve()
         report.unlink(missing_ok=True)
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.topcell}",
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds.resolve()}", "-rd", f"topcell={args.topcell}",
                    "-rd", f"report={report}"]
         print(" ".join(command), flush=True)
         if subprocess.run(command, timeout=3600).returncode != 0 or not report.exists():

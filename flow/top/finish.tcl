@@ -7,6 +7,19 @@ source $::env(TOP_SCRIPTS)/extract.tcl
 set block [ord::get_db_block]
 set final $::env(TOP_FINAL)
 
+# Nets apart from cells
+# The fanout split gives each new cell and its output net one name, which
+# Yosys refuses in the netlist and the extraction's name map can't tell
+# apart, so sign-off found those nets without parasitics.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Nets renamed apart from cells: $renamed"
+
 # Outputs
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
