@@ -24,5 +24,8 @@ own-check-drop:
 
 # The kit's antenna deck without its net-wide diode credit, on the top's GDS
 # with the tiles merged in. It takes about 15 minutes.
-antenna-strict: build/top/6_final.gds
-	python3 scripts/antenna_strict.py --gds $< --topcell clutter_gen --work build/antenna_strict
+# It names no prerequisite, so that it never starts a rebuild of the top.
+ANTENNA_GDS ?= build/top/6_final.gds
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "FAIL antenna_strict: no $(ANTENNA_GDS)"; exit 1; }
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --topcell clutter_gen --work build/antenna_strict

@@ -5,6 +5,16 @@ set ::clock_tree_built 1
 source $::env(TOP_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_thread_count 4
+
+# Nets apart from cells
+# The fanout split gives each new cell and its output net one name, which
+# the extraction's name map can't tell apart, so those nets were read
+# without parasitics. They are renamed before this stage extracts.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal Metal2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
@@ -248,6 +258,31 @@ while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] 
   repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
   unset_dont_use $::env(TOP_REPAIR_DONT_USE)
   split_fanout $::env(TOP_MAX_FANOUT) fix_$rounds
+
+  # Loads that repair leaves over the limit
+  # repair_design works on wire load models here, and two rounds left a
+  # flop driving 0.32 pF against its 0.30. A buffer beside such a driver
+  # takes its whole net.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set heavy 0
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $::env(TOP_FIX_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+      -buffer_name load_buffer_${rounds}_$heavy -net_name load_net_${rounds}_$heavy \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "Load buffer on $pin_name"
+    incr heavy
+  }
+  puts "Heavy loads buffered: $heavy"
   legalize_changed $before
   destroy_changed $before
   route_changed fix_$rounds
