@@ -18,6 +18,8 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-23      top         final   -0.169     -0.169     +0.062     0         0      380,391      2026-12-23-top-closure
 12-23      tile        final   +0.958     0          +0.007     0         0      320,973      2026-12-23-top-rebuild
 12-23      top         final   +0.115     0          +0.063     0         0      382,857      2026-12-23-top-rebuild
+12-23      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-23-closure
+12-23      top         final   +0.097     0          +0.050     0         0      396,454      2026-12-23-closure
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
@@ -26,3 +28,6 @@ the third after the head's two candidates were formed ahead of ``out_ready``.
 The top rows of 12-23 are on the routed tile's views. The eco row is the repair round's extraction, and the final
 row is sign-off's figure after the fix stage. The last two rows are the rebuild on a new machine. ``signoff.csv`` holds each level's main sign-off figures, written by
 ``signoff run ... --record``.
+
+The rows of 2026-12-23-closure are the closure pass: the tile rebuilt with its new clock trim, the top rebuilt from
+synthesis on its views. The top's slack there leaves out 30 nets that its extraction could not name.

@@ -6,49 +6,55 @@ three pulse lanes, look up sine and cosine, scale by the patch gain and sum over
 holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a tile and the output FIFO, and sends one
 96-bit word of three complex samples for every ring, one ring every 16 cycles.
 
-<img src="runs/2026-12-23-top-rebuild/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
+<img src="runs/2026-12-23-closure/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
 
-The design is not signed off yet. The tile has passed its full sign-off run (SIGNOFF PASS). The top is routed and
-meets setup (+0.115 ns) and hold (+0.063 ns) in both modes, and its full sign-off run fails on four pins over the
-fanout limit, which leave the electrical check open, and on pending rows that no longer fail. DRC, LVS, IR drop,
-the RTL and equivalence comparisons, crossings, clocks, grid and the level check pass.
+The design is not signed off. The tile passes its full sign-off run (SIGNOFF PASS). The top is routed and meets setup
+(+0.097 ns) and hold (+0.050 ns) in both modes, with DRC 0, LVS clean and no pin over the fanout limit, but its full
+sign-off run of the closure pass ends SIGNOFF FAIL. The flow's fanout split had given 30 new cells the names of their
+output nets, which sign-off's netlist readers refuse and its extraction cannot annotate, and three flops drive more
+than their load limit. Both are fixed in the flow since that run and have not been signed off. The figures below
+come from the closure pass (runs/2026-12-23-closure): the tile built at commit f938ecc, the top at c180f46.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +0.958 ns; top +0.115 ns (func), +0.260 ns (shift) | tile sign-off 2026-12-22, rebuilt 2026-12-23; top sign-off 2026-12-23 (rebuild) |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.007 ns; top +0.063 ns | same runs |
-| Flat timing across the tiles | setup and hold on every neighbour path | tile-to-tile hold at fast 0.497 ns or more, tile 3 to top 0.154 ns; every boundary path met in func and shift | `make flat-timing`, 2026-12-23 rebuild |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.902 ns and 0.613 ns (flat, slow, OCV, common path credited) | `make clock-sinks`, 2026-12-23 rebuild |
-| Tile clock pins | within 50 ps | 10 ps (flow report) | top final stage, same rebuild |
-| Tile port registers | within 50 ps of the tile mean | 57 ps (open) | `make clock-sinks`, same rebuild |
-| SRAM clock lead | 0.3 ns ahead of the register mean | 0.283 to 0.325 ns (flow report), passes in the flat check | same rebuild |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.097 ns (func), +0.950 ns (shift), 30 top nets unannotated | sign-off, closure pass |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.050 ns | same runs |
+| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least neighbour hold at fast 0.449 ns; the check fails on the 30 unannotated nets | `make flat-timing`, closure pass |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.875 ns and 0.730 ns (flat, slow, OCV, common path credited; open) | `make clock-sinks`, closure pass |
+| Tile clock pins | within 50 ps | 24 ps (flat) | same run |
+| Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | same run |
+| SRAM clock lead | 0.3 ns ahead of the register mean | 0.286 to 0.411 ns (open, u_record3 early) | same run |
+| Fanout | at most 8 on every pin | none over at either level | sign-off, closure pass |
+| Antennas, kit deck without diode credit | no gate over a ratio of 220 | one gate at 200.3 | `make antenna-strict`, closure pass |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
-| Scan shift, both clocks | 40 ns, every chain | every chain shifts through (tile 436/437/436/436/35 flops, top 2519/2523/2519/2518/203) | `make scan-sim`, 2026-12-23 rebuild |
-| Four-state reset | no control output unknown after reset | none unknown at 463 clk and 98 ring_clk edges | `make four-state` |
+| Scan shift, both clocks | 40 ns, every chain | not run on the closure pass; every chain shifted on 2026-12-23 (top-rebuild) | `make scan-sim` |
+| Four-state reset | no control output unknown after reset | not run on the closure pass; none unknown on 2026-12-23 (top-rebuild) | `make four-state` |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized | top synthesis, 2026-12-23 rebuild |
-| Utilization | tile 58%, top's regions 52% at the start | tile 56.6%, feeder band 64.8%, memory band 61.4% routed | `make own-checks`, 2026-12-23 rebuild |
-| Channels between tiles | at most 20 um, pins aligned | 19.68 um, 666 pin pairs aligned | same run |
-| Hold buffers | under 8% of cell area | tile 4.30%, top 2.98% | same run |
-| Static IR drop | 1.0% tile plus 2.0% top, 3% in all | tile 0.258% + top 0.157% = 0.416% | same run, from both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (fanout on 4 pins open; stale pending rows), every miss listed in `signoff/pending` | 2026-12-23 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,117 placed | sign-off, closure pass |
+| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals, closure pass |
+| Utilization, channels, hold buffers, drop | as in the plan | not run on the closure pass; all passed on 2026-12-23 (top-rebuild) | `make own-checks` |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, every miss listed in `signoff/pending` | closure pass |
 
 Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2101.68 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
-The open items stand in `signoff/pending` with their figures. Four pins of the top drive more than the fanout limit
-of 8, among them the root buffer of the ring_clk register tree. The tile's port registers spread 57 ps from the tile
-mean against 50, which the tile's own clock tree sets. The stricter antenna deck, which the sign-off command does not
-run, flags three gates above a ratio of 220, the two largest beside tile 3's south edge. The tile's fast hold has
-only 7 ps to spare. The sign-off run of 2026-12-23 also failed on five pending rows (slack, antenna, equiv, rtl,
-crossings) under which nothing fails any more, and those rows were removed after it.
+The open items stand in `signoff/pending` with their figures. Closed in the closure pass: the fanout misses (the
+ring_clk register root, the gain mask wire buffers and the diode-loaded nets are now split), the strict antenna
+gates at the tile edges and SRAM inputs, the port buffers doubled by diodes, and the weak buffers of the repair
+round. Open:
 
-The fix stage counts an antenna diode on a port net as logic, so 33 ports got a second buffer in the rebuild, and
-the repair round can still place an `sg13g2_buf_1` in front of a long net, which the fix stage then repairs. Both
-are known weaknesses of the flow, not of the design.
+- The 30 nets named like their cells and the three load misses. The flow now renames the nets in the fix and final
+  stages and buffers any driver still over its limit, and a trial of the fix stage left no miss, but neither change
+  has been through sign-off. Every check that reads the final netlist failed on the first of them.
+- The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
+  tile's tree and repair stages brought the tile's own figure to 45 ps, and the flat check's midpoint of early and
+  late arrival adds about 14 ps.
+- Clock skew 0.730 ns against 0.7 and the SRAM lead of u_record3 (0.411 ns) in the flat check, read with the 30
+  unannotated nets, so their cause is not settled.
+- Scan shift, four-state and the own checks were not run on the closure databases.
 
 ## RTL freeze
 
@@ -85,11 +91,12 @@ floorplan check. Each floorplan check is also shown to fail on a bad settings fi
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks: `make scan-sim`
 (scan shift through every chain of both routed netlists), `make four-state`, `make flat-timing` and `make clock-sinks`
-(the top with all four tiles as netlists and extracted parasitics), and `make own-checks` (pin pairs, channels, hold
+(the top with all four tiles as netlists and extracted parasitics), `make antenna-strict` (the kit's antenna deck
+without its net-wide diode credit, which the sign-off command does not run), and `make own-checks` (pin pairs, channels, hold
 buffers, utilization and the added static drop). Each own check has a self-test that makes it fail on a bad copy of its
 input (`make selftest-scan-sim selftest-four-state own-checks-selftest`, `scripts/selftest_flat_timing.sh`). The
 throughput is judged by the sign-off command's goal on the workload run, so it has no script of its own.
-`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff`.
+`make handoff` packs the GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and SDC per mode and corner of both levels into `build/handoff`, with a manifest, from databases that match their sign-off reports, and `make handoff-check` loads each view into OpenROAD, OpenSTA and KLayout.
 
 Stage targets: `make tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds
 tile-signoff tile-abstract` and `make top-synth top-floorplan top-place top-cts top-route top-eco top-fix top-final
