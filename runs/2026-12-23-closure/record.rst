@@ -215,6 +215,19 @@ hand-off
 The ``antenna_strict`` check was seen to fail on the strict report of the earlier GDS (6 gate
 polygons over 220, worst 683.2).
 
+Top rebuilt with the fixes
+--------------------------
+
+The fix and final stages and the GDS were run again at commit 6ae63da on the same repaired top. The
+fix stage buffered the three heavy drivers and left no slew, load or fanout miss. A partial sign-off
+run (``signoff run signoff/clutter_gen.toml --only parasitics,electrical,slack,equiv,structure,crossings,gatesim``)
+on that database found every loaded net annotated (0 of 20,840 without parasitics), no electrical
+miss, setup +0.102 ns (func, slow) and +0.938 ns (shift, slow), hold +0.049 ns at fast in both modes,
+and equivalence, structure, crossings and gate-level simulation passing. Each of those checks was
+marked failed only because its pending row no longer matched a failure, and those rows were removed
+after the run. DRC, LVS, the RTL comparison, power, IR drop and the other checks were not run on this
+database, and neither were the project's own checks. This database is not signed off.
+
 Layout
 ------
 

@@ -12,7 +12,9 @@ The design is not signed off. The tile passes its full sign-off run (SIGNOFF PAS
 (+0.097 ns) and hold (+0.050 ns) in both modes, with DRC 0, LVS clean and no pin over the fanout limit, but its full
 sign-off run of the closure pass ends SIGNOFF FAIL. The flow's fanout split had given 30 new cells the names of their
 output nets, which sign-off's netlist readers refuse and its extraction cannot annotate, and three flops drive more
-than their load limit. Both are fixed in the flow since that run and have not been signed off. The figures below
+than their load limit. Both are fixed in the flow since that run. On the top rebuilt with the fixes (commit 6ae63da), a partial sign-off run
+found every net annotated, no electrical miss, setup +0.102 ns and hold +0.049 ns, and the netlist checks passing,
+but DRC, LVS, power, IR drop and the own checks were not run on it, so it is not signed off either. The figures below
 come from the closure pass (runs/2026-12-23-closure): the tile built at commit f938ecc, the top at c180f46.
 
 ## Targets and results
@@ -47,8 +49,9 @@ gates at the tile edges and SRAM inputs, the port buffers doubled by diodes, and
 round. Open:
 
 - The 30 nets named like their cells and the three load misses. The flow now renames the nets in the fix and final
-  stages and buffers any driver still over its limit, and a trial of the fix stage left no miss, but neither change
-  has been through sign-off. Every check that reads the final netlist failed on the first of them.
+  stages and buffers any driver still over its limit. The rebuilt top passed a partial sign-off run of the parasitics,
+  electrical, slack and netlist checks, and a full run is still to come. The RTL comparison, power and IR drop rows
+  stay pending until then.
 - The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
   tile's tree and repair stages brought the tile's own figure to 45 ps, and the flat check's midpoint of early and
   late arrival adds about 14 ps.
