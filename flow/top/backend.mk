@@ -85,12 +85,15 @@ TOP_ECO_SETTINGS = $(foreach name,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS EC
 export TOP_FIX_SLEW = 0.6
 export TOP_FIX_BUFFER = sg13g2_buf_4
 export TOP_FIX_ELECTRICAL_ROUNDS = 2
+export TOP_FIX_CLOCK_ROUNDS = 2
+export TOP_SRAM_LEAD_TOLERANCE = 0.02
 export TOP_LATE_CAPTURE_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export TOP_LATE_CAPTURE_TARGET = 0.1
 export TOP_LATE_CAPTURE_DEPTH = 2
 export TOP_LATE_CAPTURE_HOLD = 0.05
 export TOP_LATE_CAPTURE_LAG = 0.1
-TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN \
+TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_CLOCK_ROUNDS SRAM_LEAD SRAM_LEAD_TOLERANCE \
+	CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN \
 	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
 	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
 
@@ -113,11 +116,11 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key $(TOP_SDC) flow/top/load.tcl flow/top
 	$(call top_key,$(TOP_ROUTE_SETTINGS))
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fanout.tcl flow/top/eco.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/eco.tcl top-always
 	$(call top_key,$(TOP_ECO_SETTINGS))
 
 $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
-		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
+		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \

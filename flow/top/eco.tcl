@@ -48,45 +48,7 @@ remove_fillers
 # the tile pins, then the delay in front of the register tree against the
 # tiles, then the chain in front of each SRAM clock pin.
 source $::env(TOP_SCRIPTS)/arrivals.tcl
-
-proc chain_of {iterm} {
-  set chain {}
-  while {1} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {(^|/)clock_(lag|tap)_|^clock_[a-z]+_delay_} [$driver getName]]} {
-      return $chain
-    }
-    lappend chain $driver
-    set iterm [$driver findITerm A]
-  }
-}
-
-proc trim_chain {chain target probes sizes} {
-  set miss [expr {[mean_arrival $probes slow] - $target}]
-  foreach pass {1 2} {
-    foreach inst $chain {
-      set best [[$inst getMaster] getName]
-      foreach cell $sizes {
-        if {abs($miss) < 0.005} {
-          break
-        }
-        replace_cell [get_cells [$inst getName]] $cell
-        set now [expr {[mean_arrival $probes slow] - $target}]
-        if {abs($now) < abs($miss)} {
-          set miss $now
-          set best $cell
-        }
-      }
-      replace_cell [get_cells [$inst getName]] $best
-    }
-  }
-  return $miss
-}
+source $::env(TOP_SCRIPTS)/clock_trim.tcl
 
 set register_pins {}
 foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
@@ -151,20 +113,8 @@ if {[llength $core_chain]} {
 # SRAM clock pins ahead of the register mean
 set register_mean [mean_arrival $register_pins slow]
 foreach sram $srams {
-  set pin [get_pins [$sram getName]/A_CLK]
-  set lags {}
-  set taps {}
-  foreach inst [chain_of [$sram findITerm A_CLK]] {
-    if {[string match *clock_tap_* [$inst getName]]} {
-      lappend taps $inst
-    } else {
-      lappend lags $inst
-    }
-  }
-  set target [expr {$register_mean - $::env(TOP_SRAM_LEAD)}]
-  trim_chain $lags $target [list $pin] $::env(TOP_CLOCK_TRIM_CELLS)
-  trim_chain $taps $target [list $pin] $::env(TOP_CLOCK_TAP_SIZES)
-  puts [format "%s: lead %.3f ns" [$sram getName] [expr {$register_mean - [arrival $pin slow]}]]
+  trim_sram $sram [expr {$register_mean - $::env(TOP_SRAM_LEAD)}]
+  puts [format "%s: lead %.3f ns" [$sram getName] [expr {$register_mean - [arrival [get_pins [$sram getName]/A_CLK] slow]}]]
 }
 
 # Repair

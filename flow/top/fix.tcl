@@ -243,6 +243,50 @@ set_case_analysis 0 $test_pins
 report_slack "Buffered, rerouted and extracted, test pins low"
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# SRAM clock pins after routing
+# The eco round trims each SRAM chain before it legalizes and reroutes, and
+# that moved the pins by up to 55 ps (u_record3 came out 0.373 ns ahead of
+# the register mean for 0.3, the largest share of the flat skew). Any pin
+# still further than TOP_SRAM_LEAD_TOLERANCE from its lead is trimmed again
+# on the extracted wires, rerouted and measured once more.
+source $::env(TOP_SCRIPTS)/clock_trim.tcl
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "clutter_tile"} {
+    lappend srams $inst
+  }
+}
+set rounds 0
+while {1} {
+  set register_mean [mean_arrival $register_pins slow]
+  set off {}
+  foreach sram $srams {
+    set lead [expr {$register_mean - [arrival [get_pins [$sram getName]/A_CLK] slow]}]
+    puts [format "%s: lead %.3f ns" [$sram getName] $lead]
+    if {abs($lead - $::env(TOP_SRAM_LEAD)) > $::env(TOP_SRAM_LEAD_TOLERANCE)} {
+      lappend off $sram
+    }
+  }
+  if {![llength $off] || $rounds >= $::env(TOP_FIX_CLOCK_ROUNDS)} {
+    break
+  }
+  incr rounds
+  set before [snapshot]
+  remove_fillers
+  foreach sram $off {
+    trim_sram $sram [expr {$register_mean - $::env(TOP_SRAM_LEAD)}]
+  }
+  legalize_changed $before
+  destroy_changed $before
+  route_changed clock_$rounds
+  write_db $::env(TOP_FIX_OUTPUT).odb
+  extract_corners $::env(TOP_FIX_OUTPUT)
+  read_sdc $::env(TOP_SDC)
+  set_case_analysis 0 $test_pins
+  report_slack "SRAM clock round $rounds on [llength $off] pins, rerouted and extracted, test pins low"
+}
+puts "SRAM clock pins off their lead: [llength $off] after $rounds rounds"
+
 # Slew and load after the reroute
 # Diodes and rerouted wires can push a few pins over their limits again, as
 # in the first full sign-off, so the extracted result is repaired and
