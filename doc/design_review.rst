@@ -8,12 +8,13 @@ R1 to R17 are the faults found then. Rows S1 to S6 come from a second
 check of the interface contract and the reset scheme. Each row gives the
 failing case, its severity, the fix now in the design and what covers it.
 Runs named ``test=...`` are runs of the top testbench unless marked as the
-tile bench. The top sign-off is the top's sign-off run recorded in
-runs/2026-12-23-top-rebuild. Its bench check passed all nine runs of the
-top testbench, and its gate-level check passed them again on the
-synthesized and the final netlist from four initial states. The tile
-sign-off is the tile's sign-off run of the same rebuild (SIGNOFF PASS),
-which passed the three runs of the tile bench in the same two ways. An
+tile bench. The top sign-off is the full sign-off run of the top of
+commit 6ae63da (SIGNOFF PASS), recorded in runs/2026-12-23-closure. Its
+bench check passed all nine runs of the top testbench, and its
+gate-level check passed them again on the synthesized and the final
+netlist from four initial states. The tile sign-off is the tile's
+sign-off run of the same closure pass (SIGNOFF PASS), which passed the
+three runs of the tile bench in the same two ways. An
 entry that names neither says where its check ran, or that it has not
 run.
 
@@ -101,9 +102,7 @@ run.
        reset pulses are 160 ns long, pass in the top sign-off. The
        crossings checks of the tile sign-off and the top sign-off find no
        unlisted crossing and pass every listed reset and synchronizer
-       crossing. The top's check still ended as failed, only because its
-       pending row no longer covered a failure, and the row was removed
-       after the run. The crossings checks look at structure only, so the
+       crossing. The crossings checks look at structure only, so the
        clearing of both halves rests on the bench runs.
    * - R8
      - After one reset alone, ring readback and the values the core uses
@@ -152,10 +151,10 @@ run.
      - Memory band of 150 um, which also holds the gain pass.
      - Top floorplan check (``make top-check``) at the first placement:
        feeder band and memory band at 54.3% (runs/2026-12-22-placement).
-       On the routed top of the rebuild the area check of
-       ``make own-checks`` passes with the memory band at 61.4% and the
-       feeder band at 64.8%, within 46.0% to 66.7%
-       (runs/2026-12-23-top-rebuild).
+       On the routed top of the closure pass the area check of
+       ``make own-checks`` finds the memory band at 64.0%, within 46.0% to
+       66.7%, and the feeder band at 66.8%, over its ceiling. That miss is
+       pending (runs/2026-12-23-closure).
    * - R13
      - The logic of the top itself needs about 350,000 um² at 52%, and
        the bands give about 213,000 um².
@@ -164,9 +163,9 @@ run.
        blocked, heights re-derived from the first synthesis.
      - Top floorplan check (``make top-check``) at the first placement:
        both bands at 54.3% (runs/2026-12-22-placement). The area check of
-       ``make own-checks`` on the routed top of the rebuild: feeder band
-       64.8% and memory band 61.4%, within 46.0% to 66.7%
-       (runs/2026-12-23-top-rebuild).
+       ``make own-checks`` on the routed top of the closure pass: memory
+       band 64.0%, and feeder band 66.8% against a ceiling of 66.7%, which
+       is pending (runs/2026-12-23-closure).
    * - R14
      - With rows 1 and 2 abutted, the only open column through both is
        63 um, about 158 usable tracks, against about 430 nets.
@@ -182,7 +181,8 @@ run.
        nets of port buffers left in the west strip crossed the tiles, and
        the route after those buffers were fenced had none
        (runs/2026-12-23-top-rebuild). The routing check of the top
-       sign-off finds 0 violations, opens and shorts.
+       sign-off finds 0 violations, opens and shorts, and its DRC check
+       passes.
    * - R15
      - An SRAM clock lead of 0.5 ns, OCV on the unshared branches and a
        50 ps spread of port registers give 0.72 to 0.78 ns of skew, over
@@ -191,13 +191,14 @@ run.
      - Lead of 0.3 ns, registers at most 0.2 ns after the mean, skew budget
        0.3 + 0.2 + 0.2 ns, about one delay cell on each SRAM input.
      - Skew and insertion script over every sink of both levels
-       (``make clock-sinks``) on the rebuild: skew 0.613 ns with the common
-       path credited, insertion 2.902 ns, SRAM lead 0.275 to 0.317 ns and
-       tile clock pin spread 0.011 ns, all within the plan. The check
-       fails on the tile's port registers (R17). The top's clock report of
-       its final stage puts the latest register 0.094 ns after the mean.
-       Hold-buffer share (``make own-checks``): tile 4.30%, top 2.98%
-       (runs/2026-12-23-top-rebuild).
+       (``make clock-sinks``) on the closure pass: insertion 2.885 ns and
+       tile clock pin spread 0.024 ns within the plan, but skew 0.724 ns
+       with the common path credited and SRAM lead 0.281 to 0.406 ns,
+       because u_record3's clock pin came out early. With the fix stage's
+       SRAM trim, the check on a trial database read skew 0.671 ns and
+       leads of 0.280 to 0.350 ns. The check also fails on the tile's port
+       registers (R17). Hold-buffer share (``make own-checks``): tile
+       4.45%, top 2.70% (runs/2026-12-23-closure).
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.
@@ -205,8 +206,8 @@ run.
      - Narrow vertical Metal4 straps join each rail to the Metal5 straps,
        with their track cost counted.
      - The grid check of the tile sign-off finds every VDD and VSS shape
-       connected, and its static drop is 0.258% on VDD and 0.217% on VSS
-       against 1.0%, as in runs/2026-12-22-tile-route. The tile flow does
+       connected, and its static drop is 0.246% on VDD and 0.215% on VSS
+       against 1.0% (runs/2026-12-23-closure). The tile flow does
        not run ``check_power_grid``. The tile floorplan check counts the
        rails joined through Metal4, but no run record holds its output.
    * - R17
@@ -216,11 +217,11 @@ run.
      - Tile clock pins within 50 ps of each other, port registers within
        50 ps of the tile mean.
      - Flat timing of all four tiles (``make flat-timing``, both modes) on
-       the rebuild: every boundary path meets setup at slow and hold at
-       slow and fast, with hold between neighbouring tiles 0.497 ns or more
-       at fast (runs/2026-12-23-top-rebuild). The port registers lie up to
-       57 ps from their tile's mean against 50 ps (``make clock-sinks``,
-       same rebuild), which is still open.
+       the closure pass: every boundary path meets setup at slow and hold
+       at slow and fast, with hold between neighbouring tiles 0.488 ns or
+       more at fast (runs/2026-12-23-closure). The port registers lie up
+       to 59 ps from their tile's mean against 50 ps (``make clock-sinks``,
+       same pass), which stays open after three attempts.
    * - S1
      - A second dwell header while one is pending holds ``load_ready`` low.
        The run command that would use the first header is queued behind
@@ -271,9 +272,9 @@ run.
        neighbour's skew and OCV, so a delay cell sits between each west
        data pin and its port register.
      - Flat timing of all four tiles (``make flat-timing``, both modes) on
-       the rebuild meets hold at the fast corner on every boundary path,
-       0.497 ns or more between neighbouring tiles, 0.396 ns or more from
-       the feeders to the tiles' south pins and 0.154 ns from tile 3 to the
-       top (runs/2026-12-23-top-rebuild). The tile sign-off meets hold at
-       the fast corner by +0.007 ns, on a feed input, with the -0.2 ns
+       the closure pass meets hold at the fast corner on every boundary
+       path, 0.488 ns or more between neighbouring tiles, 0.410 ns or more
+       from the feeders to the tiles' south pins and 0.236 ns from tile 3
+       to the top (runs/2026-12-23-closure). The tile sign-off meets hold
+       at the fast corner by +0.040 ns, on a feed input, with the -0.2 ns
        input hold budget of the tile's constraints.

@@ -20,6 +20,7 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-23      top         final   +0.115     0          +0.063     0         0      382,857      2026-12-23-top-rebuild
 12-23      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-23-closure
 12-23      top         final   +0.097     0          +0.050     0         0      396,454      2026-12-23-closure
+12-23      top         final   +0.102     0          +0.049     0         0      396,499      2026-12-23-closure
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
@@ -30,4 +31,5 @@ row is sign-off's figure after the fix stage. The last two rows are the rebuild 
 ``signoff run ... --record``.
 
 The rows of 2026-12-23-closure are the closure pass: the tile rebuilt with its new clock trim, the top rebuilt from
-synthesis on its views. The top's slack there leaves out 30 nets that its extraction could not name.
+synthesis on its views. The first top row of that pass leaves out 30 nets that its extraction could not name. The
+second is the same top with its fix, final and GDS stages rerun at 6ae63da, which signs off.

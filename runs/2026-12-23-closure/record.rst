@@ -3,9 +3,10 @@ Closure pass of 2026-12-23
 
 Both levels were rebuilt on this machine. The tile was built at commit f938ecc and signed off with
 ``--record`` at f4228e0. The top was built from synthesis to GDS at commit c180f46 on the new tile
-views and signed off once with ``--record``. The top's result is SIGNOFF FAIL. Most of its
-failures have a single cause, which the fanout split introduced and which was found only at
-sign-off. Two fixes for it landed after the run (8dba413, 6ae63da) and have not been signed off.
+views and signed off once with ``--record``. That run ended SIGNOFF FAIL. Most of its failures had a
+single cause, which the fanout split introduced and which was found only at sign-off. The fixes
+(8dba413, 6ae63da) were then run from the fix stage on the same repaired top, and that database
+passes the full sign-off run (SIGNOFF PASS, 30 checks, at 5a09671).
 
 Verdicts
 --------
@@ -14,9 +15,10 @@ Verdicts
 level                     ``signoff run`` (1.6d, modes func and shift)
 ========================  ==============================================================
 clutter_tile              SIGNOFF PASS, 28 checks passed
-clutter_gen               SIGNOFF FAIL, 21 passed. Errors in gatesim, equiv, rtl,
+clutter_gen (c180f46)     SIGNOFF FAIL, 21 passed. Errors in gatesim, equiv, rtl,
                           structure, crossings, power and ir, parasitics failed,
                           electrical open
+clutter_gen (6ae63da)     SIGNOFF PASS, 30 checks passed (fix, final and GDS rerun)
 ========================  ==============================================================
 
 The fanout split in the top flow gave each new cell and its output net the same name (30 cells,
@@ -198,7 +200,7 @@ Own checks
 ----------
 
 ================  ====================================================================
-check             result on this pass's databases
+check             result on the top of c180f46
 ================  ====================================================================
 flat_timing       FAIL, only on the 30 nets without parasitics. func: setup +0.097,
                   hold +0.166 slow and +0.050 fast, every boundary positive
@@ -220,13 +222,94 @@ Top rebuilt with the fixes
 
 The fix and final stages and the GDS were run again at commit 6ae63da on the same repaired top. The
 fix stage buffered the three heavy drivers and left no slew, load or fanout miss. A partial sign-off
-run (``signoff run signoff/clutter_gen.toml --only parasitics,electrical,slack,equiv,structure,crossings,gatesim``)
-on that database found every loaded net annotated (0 of 20,840 without parasitics), no electrical
-miss, setup +0.102 ns (func, slow) and +0.938 ns (shift, slow), hold +0.049 ns at fast in both modes,
-and equivalence, structure, crossings and gate-level simulation passing. Each of those checks was
-marked failed only because its pending row no longer matched a failure, and those rows were removed
-after the run. DRC, LVS, the RTL comparison, power, IR drop and the other checks were not run on this
-database, and neither were the project's own checks. This database is not signed off.
+run on it found every loaded net annotated (0 of 20,840 without parasitics). The full run
+(``signoff run signoff/clutter_gen.toml -j 8 --record``, 41 minutes, DRC 40 of them) then passed::
+
+    PASS  parasitics   3 of 3 items passed, 151 s
+    PASS  electrical   19 of 19 items passed, 154 s
+    PASS  slack        39 of 39 items passed, 155 s
+    PASS  rtl          6 of 6 items passed, 379 s
+    PASS  power        4 of 4 items passed, 588 s
+    PASS  ir           2 of 2 items passed, 769 s
+    PASS  lvs          13 of 13 items passed, 958 s
+    PASS  drc          3 of 3 items passed, 2418 s
+    SIGNOFF PASS clutter_gen: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============  ======  ======  =====  ======  ======  ======
+top, mode       setup                  hold
+--------------  ---------------------  ----------------------
+                slow    typ     fast   slow    typ     fast
+==============  ======  ======  =====  ======  ======  ======
+func            +0.102  +1.700  +2.435 +0.167  +0.095  +0.049
+shift           +0.938  +4.110  +5.824 +0.167  +0.095  +0.049
+==============  ======  ======  =====  ======  ======  ======
+
+Worst paths of the top (func), from sign-off's reports::
+
+    setup, slow:
+        0.1018  u_sequencer.pass_owns$_SDFFE_PN0P_ -> u_loader.space_reg$_SDFF_PN1_
+        0.1717  u_gain_pass.tx_partial[4]$_DFF_P_ -> u_gain_pass.inner[15]$_DFF_P_
+        0.1832  u_gain_pass.rx_second[1]$_DFF_P_ -> u_gain_pass.rx_partial[19]$_DFF_P_
+    hold, fast:
+        0.0495  u_sequencer.west_velocity[16]$_SDFF_PN0_ -> u_sequencer.west_pulse[16]$_SDFFE_PN0P_
+        0.0506  u_sequencer.west_velocity[20]$_SDFF_PN0_ -> u_sequencer.west_pulse[15]$_SDFFE_PN0P_
+        0.0591  u_record1/u_port.mem_data[16]$_SDFF_PP0_ -> u_record1/u_macro
+
+Other figures of that run: worst slew 0.472 ns at u_record2/u_macro/A_MEN (limit 0.595), no pin over
+its fanout of 8, no antenna, routing or DRC marker, 146.2 mW on the workload at typical, and a static
+drop of 0.158% on VDD and 0.155% on VSS.
+
+The project's own checks on that database (the tile of f938ecc, the top of 6ae63da):
+
+================  ====================================================================
+check             result
+================  ====================================================================
+flat_timing       PASS in func and shift, every boundary path meets setup at slow and
+                  hold at slow and fast, every loaded net annotated
+clock_sinks       FAIL: port registers 0.059 ns (limit 0.050), skew 0.724 ns (0.7),
+                  SRAM lead 0.281 to 0.406 ns (0.30 +- 0.05, u_record3 early).
+                  Insertion 2.885 ns and tile pin spread 0.024 ns pass
+scan_shift        PASS, every chain of both netlists shifted with 0 mismatches
+four_state        PASS, no control output unknown after both resets
+own checks        4 of 5: pins, channels (19.68 um), hold buffers (tile 4.45%, top
+                  2.70%) and drop (0.403% of 3%) pass. Area fails: the feeder band
+                  fills 66.8% of its rows against a ceiling of 66.7%
+================  ====================================================================
+
+The feeder band's ceiling is the plan's 52% plus the placement tolerance of 6 points, with 15% of
+growth from the tree and repairs. The band's growth since placement now includes the 712 tile-edge
+and 672 SRAM-input diodes and the split fanout buffers of this pass, and it is 0.1 point over. It
+stays pending.
+
+SRAM clock lead and skew
+------------------------
+
+The skew of 0.724 ns is the latest tile register (2.885 ns late) against u_record3's clock pin,
+which arrives 0.406 ns ahead of the register mean of both levels. The eco round trims every SRAM
+chain to 0.300 ns on the top's register mean (its log read 0.319 for u_record3), but it trims
+before it repairs and legalizes, and legalizing the resized delay cells among locked neighbours
+moved one of them up to 38 um. On the eco round's own extraction u_record3 was already at 0.373.
+
+The fix stage now measures every SRAM lead on its extraction after routing and trims any pin more
+than 20 ps off again, then legalizes, reroutes and extracts, for up to two rounds (commit 71f3079).
+A trial on the 6ae63da eco database (in a scratch folder) gave, on the top's register mean:
+
+==============  ======  =======  =======
+SRAM            before  round 1  round 2
+==============  ======  =======  =======
+u_gain1         0.248   0.253    0.292
+u_gain2         0.330   0.321    0.317
+u_record3       0.373   0.247    0.247
+others          0.281 to 0.305, untouched
+==============  ======  =======  =======
+
+Round 1 overshot u_record3 by the same legalizing move, and round 2 found no better size for it.
+Setup stayed at +0.102 ns; hold fell from +0.162 to +0.116 ns at slow and from +0.048 to +0.041 ns
+at fast. The flat clock check on that trial's netlist and extraction read a skew of 0.671 ns and
+SRAM leads of 0.280 to 0.350 ns on both levels' mean, both within the plan, and port registers still
+at 0.059 ns. The upper lead is at the edge of its tolerance, because the check takes the lead from
+the mean of both levels' registers, which sits 33 ps after the top's. The release run carries this
+change.
 
 Layout
 ------
