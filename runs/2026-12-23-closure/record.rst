@@ -271,6 +271,9 @@ clock_sinks       FAIL: port registers 0.059 ns (limit 0.050), skew 0.724 ns (0.
                   Insertion 2.885 ns and tile pin spread 0.024 ns pass
 scan_shift        PASS, every chain of both netlists shifted with 0 mismatches
 four_state        PASS, no control output unknown after both resets
+antenna_strict    PASS, 3 gate polygons flagged, the worst at 200.3, none over 220
+hand-off          ``make handoff`` PASS: 32 files; every view loaded, and each
+                  corner's slack in OpenSTA equalled sign-off's in both modes
 own checks        4 of 5: pins, channels (19.68 um), hold buffers (tile 4.45%, top
                   2.70%) and drop (0.403% of 3%) pass. Area fails: the feeder band
                   fills 66.8% of its rows against a ceiling of 66.7%
