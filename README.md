@@ -8,56 +8,51 @@ holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a t
 
 <img src="runs/2026-12-23-closure/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
 
-The design is not signed off. The tile passes its full sign-off run (SIGNOFF PASS). The top is routed and meets setup
-(+0.097 ns) and hold (+0.050 ns) in both modes, with DRC 0, LVS clean and no pin over the fanout limit, but its full
-sign-off run of the closure pass ends SIGNOFF FAIL. The flow's fanout split had given 30 new cells the names of their
-output nets, which sign-off's netlist readers refuse and its extraction cannot annotate, and three flops drive more
-than their load limit. Both are fixed in the flow since that run. On the top rebuilt with the fixes (commit 6ae63da), a partial sign-off run
-found every net annotated, no electrical miss, setup +0.102 ns and hold +0.049 ns, and the netlist checks passing,
-but DRC, LVS, power, IR drop and the own checks were not run on it, so it is not signed off either. The figures below
-come from the closure pass (runs/2026-12-23-closure): the tile built at commit f938ecc, the top at c180f46.
+The design is not signed off. Both levels pass their full sign-off runs (SIGNOFF PASS): the tile built at commit
+f938ecc and the top of commit 6ae63da. Flat timing, scan shift, four-state, the strict antenna deck and the hand-off
+pass on them too. Two of the project's own checks still miss: the clock check, on the tile's port registers and on
+the top's clock skew and SRAM lead, and the utilization of the top's feeder band. The figures below come from the
+closure pass (runs/2026-12-23-closure).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.097 ns (func), +0.950 ns (shift), 30 top nets unannotated | sign-off, closure pass |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.050 ns | same runs |
-| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least neighbour hold at fast 0.449 ns; the check fails on the 30 unannotated nets | `make flat-timing`, closure pass |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.875 ns and 0.730 ns (flat, slow, OCV, common path credited; open) | `make clock-sinks`, closure pass |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.102 ns (func), +0.938 ns (shift) | sign-off, closure pass |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.049 ns | same runs |
+| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.488 ns | `make flat-timing`, closure pass |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.885 ns and 0.724 ns (flat, slow, OCV, common path credited; open, 0.671 ns on a trial of the fix stage's SRAM trim) | `make clock-sinks`, closure pass |
 | Tile clock pins | within 50 ps | 24 ps (flat) | same run |
 | Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | same run |
-| SRAM clock lead | 0.3 ns ahead of the register mean | 0.286 to 0.411 ns (open, u_record3 early) | same run |
+| SRAM clock lead | 0.3 ns ahead of the register mean | 0.281 to 0.406 ns (open, u_record3 early; 0.280 to 0.350 ns on the trial) | same run |
 | Fanout | at most 8 on every pin | none over at either level | sign-off, closure pass |
-| Antennas, kit deck without diode credit | no gate over a ratio of 220 | one gate at 200.3 | `make antenna-strict`, closure pass |
+| Antennas, kit deck without diode credit | no gate over a ratio of 220 | worst gate 200.3 | `make antenna-strict`, closure pass |
+| Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off and `make own-checks`, closure pass |
+| Power | reported | 146.2 mW on the workload at typical | top sign-off, closure pass |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
-| Scan shift, both clocks | 40 ns, every chain | not run on the closure pass; every chain shifted on 2026-12-23 (top-rebuild) | `make scan-sim` |
-| Four-state reset | no control output unknown after reset | not run on the closure pass; none unknown on 2026-12-23 (top-rebuild) | `make four-state` |
+| Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim`, closure pass |
+| Four-state reset | no control output unknown after reset | none unknown | `make four-state`, closure pass |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,117 placed | sign-off, closure pass |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 routed | sign-off, closure pass |
 | Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals, closure pass |
-| Utilization, channels, hold buffers, drop | as in the plan | not run on the closure pass; all passed on 2026-12-23 (top-rebuild) | `make own-checks` |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, every miss listed in `signoff/pending` | closure pass |
+| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.70% | `make own-checks`, closure pass |
+| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 66.8% against 66.7% (open) | `make own-checks`, closure pass |
+| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS | closure pass |
 
 Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2101.68 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
-The open items stand in `signoff/pending` with their figures. Closed in the closure pass: the fanout misses (the
-ring_clk register root, the gain mask wire buffers and the diode-loaded nets are now split), the strict antenna
-gates at the tile edges and SRAM inputs, the port buffers doubled by diodes, and the weak buffers of the repair
-round. Open:
+The open items stand in `signoff/pending` with their figures.
 
-- The 30 nets named like their cells and the three load misses. The flow now renames the nets in the fix and final
-  stages and buffers any driver still over its limit. The rebuilt top passed a partial sign-off run of the parasitics,
-  electrical, slack and netlist checks, and a full run is still to come. The RTL comparison, power and IR drop rows
-  stay pending until then.
 - The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
   tile's tree and repair stages brought the tile's own figure to 45 ps, and the flat check's midpoint of early and
   late arrival adds about 14 ps.
-- Clock skew 0.730 ns against 0.7 and the SRAM lead of u_record3 (0.411 ns) in the flat check, read with the 30
-  unannotated nets, so their cause is not settled.
-- Scan shift, four-state and the own checks were not run on the closure databases.
+- Clock skew 0.724 ns against 0.7 and the SRAM lead of u_record3 (0.406 ns). The eco round trims the SRAM chains
+  before it legalizes, which moved u_record3's chain. The fix stage now trims them again after routing (commit
+  71f3079), which on a trial gave 0.671 ns and leads of 0.280 to 0.350 ns. It has not been signed off yet.
+- The feeder band fills 66.8% of its rows after routing against its ceiling of 66.7%, after the closure pass added
+  antenna diodes beside every tile and SRAM input and split the high-fanout nets.
 
 ## RTL freeze
 
