@@ -33,7 +33,7 @@ closure pass (runs/2026-12-23-closure).
 | Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim`, closure pass |
 | Four-state reset | no control output unknown after reset | none unknown | `make four-state`, closure pass |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 routed | sign-off, closure pass |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 instances in the routed netlist (macros included) | sign-off, closure pass |
 | Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals, closure pass |
 | Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.70% | `make own-checks`, closure pass |
 | Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 66.8% against 66.7% (open) | `make own-checks`, closure pass |
