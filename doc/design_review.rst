@@ -191,14 +191,14 @@ run.
      - Lead of 0.3 ns, registers at most 0.2 ns after the mean, skew budget
        0.3 + 0.2 + 0.2 ns, about one delay cell on each SRAM input.
      - Skew and insertion script over every sink of both levels
-       (``make clock-sinks``) on the closure pass: insertion 2.885 ns and
-       tile clock pin spread 0.024 ns within the plan, but skew 0.724 ns
-       with the common path credited and SRAM lead 0.281 to 0.406 ns,
-       because u_record3's clock pin came out early. With the fix stage's
-       SRAM trim, the check on a trial database read skew 0.671 ns and
-       leads of 0.280 to 0.350 ns. The check also fails on the tile's port
-       registers (R17). Hold-buffer share (``make own-checks``): tile
-       4.45%, top 2.70% (runs/2026-12-23-closure).
+       (``make clock-sinks``) on release 1.0: skew 0.671 ns with the
+       common path credited, insertion 2.885 ns, SRAM lead 0.280 to
+       0.350 ns and tile clock pin spread 0.024 ns, all within the plan
+       (runs/2026-12-23-release). On the closure pass, before the fix
+       stage trimmed the SRAM chains after routing, skew was 0.724 ns and
+       u_record3 led by 0.406 ns. The check still fails on the tile's
+       port registers (R17). Hold-buffer share (``make own-checks``):
+       tile 4.45%, top 2.70% (runs/2026-12-23-release).
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.

@@ -24,11 +24,10 @@ from the repository root:
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff``.
-It has not been run on the rebuild, so there is no LEF or Liberty view of
-``clutter_gen`` for the present databases yet. The pins, straps and clock
-figures below are read from the top's database (``build/top/6_final.odb``)
-and the sign-off run instead.
+``make handoff`` writes the views of both levels into ``build/handoff``,
+with a manifest that names the database, extraction and sign-off run of
+each file, and then loads every view as a new user would (see Hand-off
+check below).
 
 ==========  ============================================================
 View        Content
@@ -47,10 +46,15 @@ SDC         constraints of the ``func`` and ``shift`` modes
 
 The Liberty views are written from constraints without a driving cell and
 with zero source latency, so the chip's clock driver and tree are not
-counted twice. The tile's views, which are written the same way, carry the
-latency inside the tile as the clock tree path of ``clk`` and
-``ring_clk``. The top's views should be checked for the same when they are
-first written.
+counted twice. Both levels' views carry the latency behind the clock pin as
+the clock tree path of ``clk`` and ``ring_clk``. In the top's views that
+path is OpenSTA's figure with an ideal edge at the pin. At slow it gives
+``clk`` 2.140 to 2.538 ns on the rising edge, below the register mean of
+the clock table further down, because the table counts the slew of the
+``sg13g2_buf_4`` that the constraints put in front of the pin. For
+``ring_clk`` the view's maximum (0.499 ns) even lies below its minimum
+(0.546 ns). Balance the chip's tree on the clock table, not on these
+arcs.
 
 Pins
 ----
@@ -326,11 +330,10 @@ east edges and 7.56 um inside the south and north edges.
 The top's database keeps no placement blockages or routing obstructions
 after the rebuild (the band regions that fence placement are removed once
 the cells are placed). The obstructions are in the LEF, which
-``make handoff`` writes with an obstruction on every layer that the block
-occupies. The tile's abstract, written by the same command, obstructs
-Metal1 to Metal5 up to 1074.52 um of its 1081.08 um height, 6.56 um short
-of its north edge, so the extent of the top's obstructions must be checked
-when its LEF is first written.
+``make handoff`` writes with an obstruction over the whole die on each
+layer from Metal1 to TopMetal2. The tile's abstract, written by the same
+command, obstructs Metal1 to Metal5 up to 1074.52 um of its 1081.08 um
+height, which matters only inside the top.
 
 What the chip provides
 ----------------------

@@ -21,6 +21,8 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-23      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-23-closure
 12-23      top         final   +0.097     0          +0.050     0         0      396,454      2026-12-23-closure
 12-23      top         final   +0.102     0          +0.049     0         0      396,499      2026-12-23-closure
+12-23      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-23-release
+12-23      top         final   +0.102     0          +0.041     0         0      396,499      2026-12-23-release
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
@@ -33,3 +35,6 @@ row is sign-off's figure after the fix stage. The last two rows are the rebuild 
 The rows of 2026-12-23-closure are the closure pass: the tile rebuilt with its new clock trim, the top rebuilt from
 synthesis on its views. The first top row of that pass leaves out 30 nets that its extraction could not name. The
 second is the same top with its fix, final and GDS stages rerun at 6ae63da, which signs off.
+
+The rows of 2026-12-23-release are release 1.0, one clean rebuild of both levels at 0354451 with the fix stage's
+SRAM clock trim. Both levels pass sign-off there.

@@ -6,38 +6,40 @@ three pulse lanes, look up sine and cosine, scale by the patch gain and sum over
 holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a tile and the output FIFO, and sends one
 96-bit word of three complex samples for every ring, one ring every 16 cycles.
 
-<img src="runs/2026-12-23-closure/top_final.png" width="420" alt="routed top: four tiles in a row at the north, SRAM rows below">
+<img src="runs/2026-12-23-release/top_final.png" width="420" alt="routed top of release 1.0: four tiles in a row at the north, SRAM rows below">
 
-The design is not signed off. Both levels pass their full sign-off runs (SIGNOFF PASS): the tile built at commit
-f938ecc and the top of commit 6ae63da. Flat timing, scan shift, four-state, the strict antenna deck and the hand-off
-pass on them too. Two of the project's own checks still miss: the clock check, on the tile's port registers and on
-the top's clock skew and SRAM lead, and the utilization of the top's feeder band. The figures below come from the
-closure pass (runs/2026-12-23-closure).
+This is release 1.0, built from commit 0354451 in one clean rebuild (runs/2026-12-23-release). Both levels pass
+their full sign-off runs, also with `--release` (SIGNOFF PASS, tile 29 checks, top 31). The design is not signed
+off, because two of the project's own checks still fail: the tile's port registers spread 59 ps against 50, and
+the top's feeder band is 0.1 point over its utilization ceiling after routing. Flat timing, scan shift, four-state,
+the strict antenna deck and the hand-off pass.
 
 ## Targets and results
 
+All figures are from the release run at commit 0354451 (runs/2026-12-23-release).
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.102 ns (func), +0.938 ns (shift) | sign-off, closure pass |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.049 ns | same runs |
-| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.488 ns | `make flat-timing`, closure pass |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.885 ns and 0.724 ns (flat, slow, OCV, common path credited; open, 0.671 ns on a trial of the fix stage's SRAM trim) | `make clock-sinks`, closure pass |
-| Tile clock pins | within 50 ps | 24 ps (flat) | same run |
-| Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | same run |
-| SRAM clock lead | 0.3 ns ahead of the register mean | 0.281 to 0.406 ns (open, u_record3 early; 0.280 to 0.350 ns on the trial) | same run |
-| Fanout | at most 8 on every pin | none over at either level | sign-off, closure pass |
-| Antennas, kit deck without diode credit | no gate over a ratio of 220 | worst gate 200.3 | `make antenna-strict`, closure pass |
-| Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off and `make own-checks`, closure pass |
-| Power | reported | 146.2 mW on the workload at typical | top sign-off, closure pass |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.102 ns (func), +0.939 ns (shift) | sign-off |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.041 ns | sign-off |
+| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.488 ns | `make flat-timing` |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.885 ns and 0.671 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
+| Tile clock pins | within 50 ps | 24 ps (flat) | `make clock-sinks` |
+| Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | `make clock-sinks` |
+| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.280 to 0.350 ns | `make clock-sinks` |
+| Fanout | at most 8 on every pin | none over at either level | sign-off |
+| Antennas, kit deck without diode credit | no gate over a ratio of 220 | worst gate 200.3 | `make antenna-strict` |
+| Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off, `make own-checks` |
+| Power | reported | 146.2 mW on the workload at typical | top sign-off |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
-| Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim`, closure pass |
-| Four-state reset | no control output unknown after reset | none unknown | `make four-state`, closure pass |
+| Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim` |
+| Four-state reset | no control output unknown after reset | none unknown | `make four-state` |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 instances in the routed netlist (macros included) | sign-off, closure pass |
-| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals, closure pass |
-| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.70% | `make own-checks`, closure pass |
-| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 66.8% against 66.7% (open) | `make own-checks`, closure pass |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS | closure pass |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 instances in the routed netlist (macros included) | top sign-off |
+| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals |
+| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.70% | `make own-checks` |
+| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 66.8% against 66.7% (open) | `make own-checks` |
+| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, also with `--release` | sign-off |
 
 Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2101.68 um. The runs behind each figure are in `runs/`.
 
@@ -48,11 +50,10 @@ The open items stand in `signoff/pending` with their figures.
 - The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
   tile's tree and repair stages brought the tile's own figure to 45 ps, and the flat check's midpoint of early and
   late arrival adds about 14 ps.
-- Clock skew 0.724 ns against 0.7 and the SRAM lead of u_record3 (0.406 ns). The eco round trims the SRAM chains
-  before it legalizes, which moved u_record3's chain. The fix stage now trims them again after routing (commit
-  71f3079), which on a trial gave 0.671 ns and leads of 0.280 to 0.350 ns. It has not been signed off yet.
 - The feeder band fills 66.8% of its rows after routing against its ceiling of 66.7%, after the closure pass added
   antenna diodes beside every tile and SRAM input and split the high-fanout nets.
+- The SRAM lead of u_gain2 (0.350 ns) sits at the edge of its tolerance, so a small change to the top's clock can
+  push it out.
 
 ## RTL freeze
 
