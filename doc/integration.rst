@@ -358,31 +358,25 @@ What the chip provides
 Limitations and open items
 --------------------------
 
-The block is not signed off. Its sign-off run of the rebuild ends
-``SIGNOFF FAIL``, and the open items stand in ``signoff/pending`` with their
-figures.
+Release 1.0 (runs/2026-12-23-release) passes sign-off at both levels, but
+the block is not signed off, because two of the project's own checks fail.
+Both stand in ``signoff/pending`` with their figures.
 
-* Four pins of the top drive more than the fanout limit of 8. The worst
-  are the root buffer of the ``ring_clk`` register tree (16 loads) and a
-  repair buffer on a gain memory net (13). Slew and load pass on every
-  pin.
-* The flat check finds the tile's ``clk`` port registers up to 57 ps from
-  their tile's mean against 50 ps, which the tile's own tree sets.
-* The kit's antenna deck without the diode credit, which sign-off does not
-  run, flags five gates on the final GDS with ratios of 683, 480, 233, 218
-  and 201. Three are over the 220 that may stand, and the two largest lie
-  beside tile 3's south edge near (1882, 1025) and (1892, 1029) um.
-  Sign-off's own antenna check cannot see the tile inputs, because the
-  tile's LEF has no gate area.
-* The tile's fast hold has only 7 ps to spare (+0.007 ns at sign-off).
-* The fix stage counts an antenna diode on a port net as logic, so 33
-  ports carry a second buffer.
-* No LEF or Liberty view of the top exists for the rebuild, because
-  ``make handoff`` has not been run on it.
+* The flat check finds the tile's ``clk`` port registers up to 59 ps from
+  their tile's mean against 50 ps. Neighbour hold is still positive at
+  fast, 0.488 ns or more between tiles.
+* The top's feeder band fills 66.8% of its rows after routing against a
+  ceiling of 66.7%.
+* The SRAM lead of u_gain2 (0.350 ns) sits at the edge of its tolerance.
 * The clock figures at the fast corner rest on the tile's views, because
   the flat clock check runs at the slow corner only.
-* Sign-off's DRC did not check density, and it checked the tiles and the
-  SRAMs as black boxes (the tile passes DRC in its own sign-off run).
+* The clock table above and the figures of the Resets, Scan and Power
+  sections come from the rebuild of runs/2026-12-23-top-rebuild. On the
+  release the same script gives a ``clk`` register mean of 2.648 ns at
+  slow and 1.163 ns at fast, and the flat check a skew of 0.671 ns. The
+  pins and straps are unchanged.
+* Sign-off's DRC checks the tiles and the SRAMs as black boxes (the tile
+  passes DRC in its own sign-off run).
 * The equivalence and RTL comparisons of sign-off compare with
   ``scan_en`` and ``scan_mode`` low only, and scan shift is covered by
   ``make scan-sim`` alone.
