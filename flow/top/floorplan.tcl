@@ -135,6 +135,58 @@ dict for {band value} $area {
   puts $report [format "  %-7s %6d cells %10.0f um2" $band [dict get $cells $band] $value]
 }
 
+# antenna diodes
+# The routing stage puts a diode beside every tile input that no facing tile
+# drives across a channel, every gate that a tile drives and every driven
+# SRAM input. Those beside the south edges and SRAM row 1 land in the feeder
+# band, about 4,300 um2 that would otherwise come on top of the 15% of growth
+# that the band allows for, so each band is sized for its own diodes as well.
+set diode_master [$db findMaster $::env(TOP_DIODE_CELL)]
+set diode_area [expr {[um [$diode_master getWidth]] * [um [$diode_master getHeight]]}]
+set diodes [dict create feeder 0 memory 0 free 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set is_tile [expr {[$master getName] eq "clutter_tile"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [[$other getInst] getMaster]
+      }
+    }
+    if {$is_tile && [$iterm isInputSignal]} {
+      set box [[$iterm getMTerm] getBBox]
+      set side_pin [expr {[$box xMin] == 0 || [$box xMax] == [$master getWidth]}]
+      if {$side_pin && [lsearch [lmap driver $drivers {$driver getName}] clutter_tile] >= 0} {
+        continue
+      }
+      set band [expr {$side_pin && [$box xMin] == 0 && [$inst getName] eq "u_tile0" ? "free" : "feeder"}]
+      dict incr diodes $band
+    } elseif {$is_tile && [$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set target [$load getInst]
+        if {[$load isInputSignal] && ![[$target getMaster] isBlock]} {
+          dict incr diodes [expr {[dict exists $band_of [$target getName]] ? [dict get $band_of [$target getName]] : "free"}]
+        }
+      }
+    } elseif {!$is_tile && [$iterm isInputSignal]} {
+      set driven [lmap driver $drivers {$driver getName}]
+      if {[llength $driven] && [lsearch -glob $driven sg13g2_tie*] < 0} {
+        dict incr diodes [expr {[regexp $north_macros [$inst getName]] ? "feeder" : "memory"}]
+      }
+    }
+  }
+}
+puts $report [format "Antenna diodes: feeder %d, memory %d, strips %d, %.2f um2 each" \
+  [dict get $diodes feeder] [dict get $diodes memory] [dict get $diodes free] $diode_area]
+
 # macros by query
 set tile_by_name [dict create]
 set srams [dict create]
@@ -253,8 +305,10 @@ puts $report [format "Corridors: 2 x %.2f um, %d Metal2 and Metal4 tracks each, 
 set utilization [expr {$::env(TOP_UTILIZATION) / 100.0}]
 set halo $::env(TOP_SRAM_HALO)
 set tile_halo $::env(TOP_TILE_HALO)
-set feeder_logic [snap_up [expr {[dict get $area feeder] / $utilization / $width}] $row_height]
-set memory_logic [snap_up [expr {[dict get $area memory] / $utilization / $width}] $row_height]
+set feeder_area [expr {[dict get $area feeder] + [dict get $diodes feeder] * $diode_area}]
+set memory_area [expr {[dict get $area memory] + [dict get $diodes memory] * $diode_area}]
+set feeder_logic [snap_up [expr {$feeder_area / $utilization / $width}] $row_height]
+set memory_logic [snap_up [expr {$memory_area / $utilization / $width}] $row_height]
 set halo_rows [snap_up $halo $row_height]
 set tile_halo_rows [snap_up $tile_halo $row_height]
 set feeder_height [expr {$halo_rows + $feeder_logic + $tile_halo_rows}]
@@ -268,7 +322,7 @@ set row1_y [snap_up [expr {$row2_y + $record_height + $::env(TOP_ROUTING_CHANNEL
 set feeder_y [snap_up [expr {$row1_y + $gain_height}] $row_height]
 set tiles_y [expr {$feeder_y + $feeder_height}]
 set height [snap_up [expr {$tiles_y + $tile_height}] $row_height]
-puts $report [format "Feeder band: %.2f um (%.2f of logic at %d%%), memory band: %.2f um (%.2f of logic)" \
+puts $report [format "Feeder band: %.2f um (%.2f of logic and diodes at %d%%), memory band: %.2f um (%.2f of logic and diodes)" \
   $feeder_height $feeder_logic $::env(TOP_UTILIZATION) $memory_height $memory_logic]
 
 # die and core
