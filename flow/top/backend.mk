@@ -86,13 +86,14 @@ export TOP_FIX_SLEW = 0.6
 export TOP_FIX_BUFFER = sg13g2_buf_4
 export TOP_FIX_ELECTRICAL_ROUNDS = 2
 export TOP_FIX_CLOCK_ROUNDS = 2
+export TOP_FIX_ACCESS_SIZES = sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2
 export TOP_SRAM_LEAD_TOLERANCE = 0.02
 export TOP_LATE_CAPTURE_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export TOP_LATE_CAPTURE_TARGET = 0.1
 export TOP_LATE_CAPTURE_DEPTH = 2
 export TOP_LATE_CAPTURE_HOLD = 0.05
 export TOP_LATE_CAPTURE_LAG = 0.1
-TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_CLOCK_ROUNDS SRAM_LEAD SRAM_LEAD_TOLERANCE \
+TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_CLOCK_ROUNDS FIX_ACCESS_SIZES SRAM_LEAD SRAM_LEAD_TOLERANCE \
 	CLOCK_TRIM_CELLS CLOCK_TAP_SIZES SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN \
 	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
 	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
@@ -172,10 +173,14 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_KEYS)/eco.key | $(TOP_BUILD)/5_route.odb
 	cp $${input}_fast.spef $(TOP_BUILD)/5_eco_fast.spef
 
 # buffers on the slow nets of the last setup misses, on extracted parasitics
+# The stage writes its database after each round, so it works under a name
+# of its own, and a stage that stops leaves no 5_fix.odb for the next one.
 $(TOP_BUILD)/5_fix.odb: $(TOP_KEYS)/fix.key | $(TOP_BUILD)/5_eco.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	time TOP_FIX_INPUT=$(abspath $(TOP_BUILD))/5_eco TOP_FIX_OUTPUT=$(abspath $(TOP_BUILD))/5_fix $(TOP_BACKEND_ENV) \
+	rm -f $@ $(TOP_BUILD)/5_fix_partial*
+	time TOP_FIX_INPUT=$(abspath $(TOP_BUILD))/5_eco TOP_FIX_OUTPUT=$(abspath $(TOP_BUILD))/5_fix_partial $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/top/fix.tcl 2>&1 | tee $(TOP_LOGS)/5_fix.log
+	mv $(TOP_BUILD)/5_fix_partial.odb $@
 
 # final database, netlist, parasitics, grid and timing reports
 # The clock report is printed here and judged by the flat clock check, so a
