@@ -356,7 +356,30 @@ puts "SRAM clock pins off their lead: [llength $off] after $rounds rounds"
 # in the first full sign-off, so the extracted result is repaired and
 # rerouted again while any is left.
 set rounds 0
-while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0
+# Fanout as sign-off counts it
+# Sign-off counts an antenna diode as load capacitance but not as fanout,
+# while OpenSTA counts it as both. Each reroute adds diodes, so a count that
+# includes them sent the rounds after nets that sign-off passes.
+proc fanout_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    if {$loads > $::env(TOP_MAX_FANOUT)} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [fanout_misses] > 0
        && $rounds < $::env(TOP_FIX_ELECTRICAL_ROUNDS)} {
   incr rounds
   set slew_and_load [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -409,4 +432,4 @@ while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] 
   report_slack "Electrical round $rounds, rerouted and extracted, test pins low"
   report_check_types -max_slew -max_capacitance -max_fanout
 }
-puts "Slew, load and fanout misses left: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]"
+puts "Slew, load and fanout misses left: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [fanout_misses]}]"
