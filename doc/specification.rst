@@ -357,8 +357,18 @@ SRAM row 3               191.34       record memories of tiles 1 and 2, receive 
 
 The bands add to 1,904 um. With the core margins and the west and east
 strips beside the tile row, the floorplan gives a die of 2375.04 x
-2101.68 um (4.99 mm2, against the outline limit of 5 mm2). Unused area in
-the rows is blocked.
+2097.90 um (4.98 mm2, against the outline limit of 5 mm2). Unused area in
+the rows is blocked. The north and south margins are one row (3.78 um),
+since no pins sit on those edges.
+
+The routing stage places an antenna diode beside every tile input that the
+facing tile does not drive across a channel, beside every gate that a tile
+drives and beside every driven SRAM input. The floorplan counts these
+diodes into the band that will hold them, 786 in the feeder band and 358 in
+the memory band (5.44 um² each). Without them the feeder band ended 0.1
+point over its utilization ceiling after routing, because its growth since
+placement also holds the clock trunk and the fanout buffers of the tile
+edges.
 
 The logic of the top itself starts at 52%. The feeder band has 130 um of
 rows below the tiles and the memory band 70 um between its halos, which

@@ -122,7 +122,7 @@ $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key $(TOP_SDC) flow/top/load.tcl flow/top
 
 $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/wire_rc.tcl flow/top/extract.tcl \
 		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
-	$(call top_key,$(TOP_FIX_SETTINGS))
+	$(call top_key,$(TOP_FIX_SETTINGS),$(TOP_TILE_CLOCK))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
 		flow/checks/clock_report.tcl top-always
@@ -178,7 +178,8 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_KEYS)/eco.key | $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_fix.odb: $(TOP_KEYS)/fix.key | $(TOP_BUILD)/5_eco.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	rm -f $@ $(TOP_BUILD)/5_fix_partial*
-	time TOP_FIX_INPUT=$(abspath $(TOP_BUILD))/5_eco TOP_FIX_OUTPUT=$(abspath $(TOP_BUILD))/5_fix_partial $(TOP_BACKEND_ENV) \
+	time TOP_FIX_INPUT=$(abspath $(TOP_BUILD))/5_eco TOP_FIX_OUTPUT=$(abspath $(TOP_BUILD))/5_fix_partial \
+		TOP_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/top/fix.tcl 2>&1 | tee $(TOP_LOGS)/5_fix.log
 	mv $(TOP_BUILD)/5_fix_partial.odb $@
 

@@ -314,6 +314,32 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # still further than TOP_SRAM_LEAD_TOLERANCE from its lead is trimmed again
 # on the extracted wires, rerouted and measured once more.
 source $::env(TOP_SCRIPTS)/clock_trim.tcl
+
+# Register mean of both levels
+# The lead counts from the mean of the registers of both levels. The tile
+# view gives only the earliest and latest clock tree path, whose middle lies
+# about 0.05 ns before the tile registers' mean, so each tile's registers
+# count at the mean latency that the tile's view session measured.
+set file [open $::env(TOP_TILE_CLOCK)]
+set tile_clock [dict create {*}[regsub -all -line {^#.*$} [read $file] {}]]
+close $file
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "clutter_tile"} {
+    lappend tile_pins [get_pins [$inst getName]/clk]
+  }
+}
+proc both_levels_mean {} {
+  global register_pins tile_pins tile_clock
+  set count [llength $register_pins]
+  set sum [expr {[mean_arrival $register_pins slow] * $count}]
+  foreach pin $tile_pins {
+    set sum [expr {$sum + [dict get $tile_clock registers] * ([arrival $pin slow 0] + [dict get $tile_clock mean])}]
+    incr count [dict get $tile_clock registers]
+  }
+  return [expr {$sum / $count}]
+}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "clutter_tile"} {
@@ -322,7 +348,8 @@ foreach inst [$block getInsts] {
 }
 set rounds 0
 while {1} {
-  set register_mean [mean_arrival $register_pins slow]
+  set register_mean [both_levels_mean]
+  puts [format "Register mean %.3f ns on both levels, %.3f on the top" $register_mean [mean_arrival $register_pins slow]]
   set off {}
   foreach sram $srams {
     set lead [expr {$register_mean - [arrival [get_pins [$sram getName]/A_CLK] slow]}]

@@ -15,6 +15,7 @@ TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_I
 TOP_TILE_LEF ?= build/tile/abstract/clutter_tile.lef
 TOP_TILE_SLOW_LIB ?= build/tile/abstract/clutter_tile_slow.lib
 TOP_TILE_FAST_LIB ?= build/tile/abstract/clutter_tile_fast.lib
+TOP_TILE_CLOCK ?= build/tile/abstract/clutter_tile_slow_clock.txt
 TOP_RTL = $(wildcard rtl/*.sv)
 TOP_SDC = flow/constraints/clutter_gen.sdc
 
