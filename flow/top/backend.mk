@@ -98,12 +98,21 @@ TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_
 	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
 	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
 
-.PHONY: top-cts top-route top-eco top-fix top-final top-gds
+# drivers near their load limit
+# The fix stage's extraction and sign-off's differ by a few tenths of a
+# percent, which left u_record0's A_DOUT[42] at 64.22 fF against 64.
+export TOP_LOAD_MARGIN = 3
+TOP_MARGIN_SETTINGS = $(foreach name,LOAD_MARGIN FIX_BUFFER CORNER_CAP_SCALE DONT_USE MAX_ROUTING_LAYER CLOCK_LAYERS \
+	ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 FILL_CELLS ROUTE_THREADS ECO_ANTENNA_ROUNDS DIODE_CELL \
+	ANTENNA_MARGIN ANTENNA_BUFFER,"$(name)=$(TOP_$(name))")
+
+.PHONY: top-cts top-route top-eco top-fix top-margin top-final top-gds
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_eco.odb
 top-fix: $(TOP_BUILD)/5_fix.odb
+top-margin: $(TOP_BUILD)/5_margin.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -124,7 +133,11 @@ $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/w
 		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS),$(TOP_TILE_CLOCK))
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
+$(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/reroute.tcl \
+		flow/top/margin.tcl top-always
+	$(call top_key,$(TOP_MARGIN_SETTINGS))
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/margin.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
 		flow/checks/clock_report.tcl top-always
 	$(call top_key,)
 
@@ -183,12 +196,20 @@ $(TOP_BUILD)/5_fix.odb: $(TOP_KEYS)/fix.key | $(TOP_BUILD)/5_eco.odb
 		$(TOP_OPENROAD) flow/top/fix.tcl 2>&1 | tee $(TOP_LOGS)/5_fix.log
 	mv $(TOP_BUILD)/5_fix_partial.odb $@
 
+# buffers on drivers near their load limit, on the routed database
+$(TOP_BUILD)/5_margin.odb: $(TOP_KEYS)/margin.key | $(TOP_BUILD)/5_fix.odb
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	rm -f $@ $(TOP_BUILD)/5_margin_partial*
+	time TOP_MARGIN_INPUT=$(TOP_BUILD)/5_fix.odb TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial \
+		$(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/margin.tcl 2>&1 | tee $(TOP_LOGS)/5_margin.log
+	mv $(TOP_BUILD)/5_margin_partial.odb $@
+
 # final database, netlist, parasitics, grid and timing reports
 # The clock report is printed here and judged by the flat clock check, so a
 # miss does not stop the GDS.
-$(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_BUILD)/5_fix.odb
+$(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_BUILD)/5_margin.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	time TOP_ECO_ODB=$(TOP_BUILD)/5_fix.odb TOP_FINAL=$(abspath $(TOP_BUILD))/6_final $(TOP_BACKEND_ENV) \
+	time TOP_ECO_ODB=$(TOP_BUILD)/5_margin.odb TOP_FINAL=$(abspath $(TOP_BUILD))/6_final $(TOP_BACKEND_ENV) \
 		$(TOP_OPENROAD) flow/top/finish.tcl 2>&1 | tee $(TOP_LOGS)/6_final.log
 	TOP_CLOCK_ODB=$(TOP_BUILD)/6_final.odb TOP_CLOCK_SPEF_SLOW=$(TOP_BUILD)/6_final_slow.spef \
 		TOP_CLOCK_SPEF_FAST=$(TOP_BUILD)/6_final_fast.spef $(TOP_BACKEND_ENV) \
