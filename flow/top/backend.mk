@@ -133,7 +133,7 @@ $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/w
 		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS),$(TOP_TILE_CLOCK))
 
-$(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/reroute.tcl \
+$(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/reroute.tcl \
 		flow/top/margin.tcl top-always
 	$(call top_key,$(TOP_MARGIN_SETTINGS))
 
@@ -200,7 +200,8 @@ $(TOP_BUILD)/5_fix.odb: $(TOP_KEYS)/fix.key | $(TOP_BUILD)/5_eco.odb
 $(TOP_BUILD)/5_margin.odb: $(TOP_KEYS)/margin.key | $(TOP_BUILD)/5_fix.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	rm -f $@ $(TOP_BUILD)/5_margin_partial*
-	time TOP_MARGIN_INPUT=$(TOP_BUILD)/5_fix.odb TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial \
+	time TOP_MARGIN_INPUT=$(TOP_BUILD)/5_fix.odb TOP_MARGIN_SPEF=$(TOP_BUILD)/5_fix_partial.spef \
+		TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial \
 		$(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/margin.tcl 2>&1 | tee $(TOP_LOGS)/5_margin.log
 	mv $(TOP_BUILD)/5_margin_partial.odb $@
 

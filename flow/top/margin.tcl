@@ -11,7 +11,6 @@ set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
-source $::env(TOP_SCRIPTS)/extract.tcl
 source $::env(TOP_SCRIPTS)/reroute.tcl
 set output $::env(TOP_MARGIN_OUTPUT)
 
@@ -23,17 +22,16 @@ foreach net [$block getNets] {
 
 # Extraction with a load margin
 # The fix stage's extraction put u_record0's A_DOUT[42] at its limit of
-# 64 fF, and the final extraction at 64.22 fF. The slow extraction is read
-# again with TOP_LOAD_MARGIN percent more capacitance, so that every driver
-# within that margin of its limit shows as a violator.
-write_db $output.odb
-extract_corners $output
-set file [open $output.spef]
+# 64 fF, and the final extraction at 64.22 fF. Its slow corner is read with
+# TOP_LOAD_MARGIN percent more capacitance, so that every driver within that
+# margin of its limit shows as a violator. Extracting here instead left
+# wires that the router could not read again (DRT-1010).
+set file [open $::env(TOP_MARGIN_SPEF)]
 set text [read $file]
 close $file
 set scale [expr {[dict get $::env(TOP_CORNER_CAP_SCALE) slow] * (1.0 + $::env(TOP_LOAD_MARGIN) / 100.0)}]
 if {![regsub -line {^\*C_UNIT\s+([0-9.]+)\s+(\w+)$} $text "*C_UNIT $scale \\2" text]} {
-  error "margin.tcl: no C_UNIT line in $output.spef"
+  error "margin.tcl: no C_UNIT line in $::env(TOP_MARGIN_SPEF)"
 }
 set file [open ${output}_margin.spef w]
 puts -nonewline $file $text
