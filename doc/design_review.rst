@@ -9,7 +9,7 @@ check of the interface contract and the reset scheme. Each row gives the
 failing case, its severity, the fix now in the design and what covers it.
 Runs named ``test=...`` are runs of the top testbench unless marked as the
 tile bench. The top sign-off is the full sign-off run of the top of
-commit 6ae63da (SIGNOFF PASS), recorded in runs/2026-12-23-closure. Its
+commit 0f292e7, recorded in runs/2026-12-24-closure. Its
 bench check passed all nine runs of the top testbench, and its
 gate-level check passed them again on the synthesized and the final
 netlist from four initial states. The tile sign-off is the tile's
@@ -151,21 +151,23 @@ run.
      - Memory band of 150 um, which also holds the gain pass.
      - Top floorplan check (``make top-check``) at the first placement:
        feeder band and memory band at 54.3% (runs/2026-12-22-placement).
-       On the routed top of the closure pass the area check of
-       ``make own-checks`` finds the memory band at 64.0%, within 46.0% to
-       66.7%, and the feeder band at 66.8%, over its ceiling. That miss is
-       pending (runs/2026-12-23-closure).
+       On the routed top of the closure pass of 2026-12-24 the area check
+       of ``make own-checks`` finds the memory band at 64.0% and the
+       feeder band at 65.2%, both within 46.0% to 66.7%, after the
+       floorplan counted the antenna diodes of each band
+       (runs/2026-12-24-closure).
    * - R13
      - The logic of the top itself needs about 350,000 um² at 52%, and
        the bands give about 213,000 um².
      - high
-     - Bands sized from area, die 2375.04 x 2101.68 um, unused area
-       blocked, heights re-derived from the first synthesis.
+     - Bands sized from area, antenna diodes included, die 2375.04 x
+       2097.90 um, unused area blocked, heights re-derived from the first
+       synthesis.
      - Top floorplan check (``make top-check``) at the first placement:
-       both bands at 54.3% (runs/2026-12-22-placement). The area check of
-       ``make own-checks`` on the routed top of the closure pass: memory
-       band 64.0%, and feeder band 66.8% against a ceiling of 66.7%, which
-       is pending (runs/2026-12-23-closure).
+       both bands at 54.3% (runs/2026-12-22-placement), and 54.3% and
+       53.8% in runs/2026-12-24-closure. The area check of
+       ``make own-checks`` on the routed top of that pass: memory band
+       64.0%, feeder band 65.2%, both under their ceiling of 66.7%.
    * - R14
      - With rows 1 and 2 abutted, the only open column through both is
        63 um, about 158 usable tracks, against about 430 nets.
@@ -196,9 +198,13 @@ run.
        0.350 ns and tile clock pin spread 0.024 ns, all within the plan
        (runs/2026-12-23-release). On the closure pass, before the fix
        stage trimmed the SRAM chains after routing, skew was 0.724 ns and
-       u_record3 led by 0.406 ns. The check still fails on the tile's
-       port registers (R17). Hold-buffer share (``make own-checks``):
-       tile 4.45%, top 2.70% (runs/2026-12-23-release).
+       u_record3 led by 0.406 ns. On the closure pass of 2026-12-24 the
+       fix stage trims each SRAM lead against the register mean of both
+       levels: skew 0.665 ns, insertion 2.833 ns, nine leads at 0.290 to
+       0.309 ns, but u_gain3 at 0.362 ns, whose chain has no slower size
+       left (pending). The check also fails on the tile's port registers
+       (R17). Hold-buffer share (``make own-checks``): tile 4.45%, top 2.72%
+       (runs/2026-12-24-closure).
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.
@@ -217,11 +223,12 @@ run.
      - Tile clock pins within 50 ps of each other, port registers within
        50 ps of the tile mean.
      - Flat timing of all four tiles (``make flat-timing``, both modes) on
-       the closure pass: every boundary path meets setup at slow and hold
-       at slow and fast, with hold between neighbouring tiles 0.488 ns or
-       more at fast (runs/2026-12-23-closure). The port registers lie up
-       to 59 ps from their tile's mean against 50 ps (``make clock-sinks``,
-       same pass), which stays open after three attempts.
+       the closure pass of 2026-12-24: every boundary path meets setup at
+       slow and hold at slow and fast, with hold between neighbouring
+       tiles 0.490 ns or more at fast (runs/2026-12-24-closure). The port
+       registers lie up to 59 ps from their tile's mean against 50 ps
+       (``make clock-sinks``, same pass), which stays open after three
+       attempts.
    * - S1
      - A second dwell header while one is pending holds ``load_ready`` low.
        The run command that would use the first header is queued behind

@@ -6,54 +6,57 @@ three pulse lanes, look up sine and cosine, scale by the patch gain and sum over
 holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a tile and the output FIFO, and sends one
 96-bit word of three complex samples for every ring, one ring every 16 cycles.
 
-<img src="runs/2026-12-23-release/top_final.png" width="420" alt="routed top of release 1.0: four tiles in a row at the north, SRAM rows below">
+<img src="runs/2026-12-24-closure/top_final.png" width="420" alt="routed top of the closure pass: four tiles in a row at the north, SRAM rows below">
 
-This is release 1.0, built from commit 0354451 in one clean rebuild (runs/2026-12-23-release). Both levels pass
-their full sign-off runs, also with `--release` (SIGNOFF PASS, tile 29 checks, top 31). The design is not signed
-off, because two of the project's own checks still fail: the tile's port registers spread 59 ps against 50, and
-the top's feeder band is 0.1 point over its utilization ceiling after routing. Flat timing, scan shift, four-state,
-the strict antenna deck and the hand-off pass.
+The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
+closure pass of 2026-12-24, built from commit 0f292e7 in an empty build folder (runs/2026-12-24-closure). Both
+levels pass their full sign-off runs there (SIGNOFF PASS, tile 29 checks, top 30). The design is not signed off,
+because the flat clock check still fails: the tile's port registers spread 59 ps against 50, and one SRAM clock
+pin (u_gain3) leads by 0.362 ns against 0.30 +- 0.05. Flat timing, scan shift, four-state, the strict antenna deck,
+the hand-off and the other own checks pass.
 
 ## Targets and results
 
-All figures are from the release run at commit 0354451 (runs/2026-12-23-release).
+All figures are from the closure pass at commit 0f292e7 (runs/2026-12-24-closure). The tile is identical to release
+1.0.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.102 ns (func), +0.939 ns (shift) | sign-off |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.041 ns | sign-off |
-| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.488 ns | `make flat-timing` |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.885 ns and 0.671 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
-| Tile clock pins | within 50 ps | 24 ps (flat) | `make clock-sinks` |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.152 ns (func), +0.641 ns (shift) | sign-off |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.065 ns | sign-off |
+| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.490 ns | `make flat-timing` |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.833 ns and 0.665 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
+| Tile clock pins | within 50 ps | 4 ps (flat) | `make clock-sinks` |
 | Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | `make clock-sinks` |
-| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.280 to 0.350 ns | `make clock-sinks` |
+| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.290 to 0.309 ns, but u_gain3 0.362 ns (open) | `make clock-sinks` |
 | Fanout | at most 8 on every pin | none over at either level | sign-off |
-| Antennas, kit deck without diode credit | no gate over a ratio of 220 | worst gate 200.3 | `make antenna-strict` |
+| Antennas, kit deck without diode credit | no gate over a ratio of 220 | no gate flagged | `make antenna-strict` |
 | Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off, `make own-checks` |
-| Power | reported | 146.2 mW on the workload at typical | top sign-off |
+| Power | reported | 146.0 mW on the workload at typical | top sign-off |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
 | Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim` |
 | Four-state reset | no control output unknown after reset | none unknown | `make four-state` |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized, 21,135 instances in the routed netlist (macros included) | top sign-off |
-| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,991,574 um2 | sign-off goals |
-| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.70% | `make own-checks` |
-| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 66.8% against 66.7% (open) | `make own-checks` |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, also with `--release` | sign-off |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized | top sign-off |
+| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,982,597 um2 | sign-off goals |
+| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.72% | `make own-checks` |
+| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 65.2% | `make own-checks` |
+| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS | sign-off |
 
-Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2101.68 um. The runs behind each figure are in `runs/`.
+Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2097.90 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
 The open items stand in `signoff/pending` with their figures.
 
 - The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
-  tile's tree and repair stages brought the tile's own figure to 45 ps, and the flat check's midpoint of early and
-  late arrival adds about 14 ps.
-- The feeder band fills 66.8% of its rows after routing against its ceiling of 66.7%, after the closure pass added
-  antenna diodes beside every tile and SRAM input and split the high-fanout nets.
-- The SRAM lead of u_gain2 (0.350 ns) sits at the edge of its tolerance, so a small change to the top's clock can
-  push it out.
+  tile's tree and repair stages brought the tile's own figure to 45 ps. Sign-off's extraction of the tile reads
+  50 ps, and the rest comes from the flat context. The early groups already have their smallest leaf driver, so
+  the next step is a delay stage in front of them.
+- u_gain3's SRAM clock pin leads the register mean of both levels by 0.362 ns against 0.35 at most. Its delay
+  chain is at its slowest size, and the fix stage only resizes, so it needs a delay stage too.
+- Sign-off reads some SRAM outputs close to their 64 fF load limit (u_record0's A_DOUT[37] at 63.27 fF). The margin
+  stage buffers only the drivers within 3% of the limit on the flow's extraction, which reads up to about 2% lower.
 
 ## RTL freeze
 
