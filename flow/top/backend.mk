@@ -104,7 +104,7 @@ TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_
 export TOP_LOAD_MARGIN = 3
 TOP_MARGIN_SETTINGS = $(foreach name,LOAD_MARGIN FIX_BUFFER CORNER_CAP_SCALE DONT_USE MAX_ROUTING_LAYER CLOCK_LAYERS \
 	ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 FILL_CELLS ROUTE_THREADS ECO_ANTENNA_ROUNDS DIODE_CELL \
-	ANTENNA_MARGIN ANTENNA_BUFFER,"$(name)=$(TOP_$(name))")
+	ANTENNA_MARGIN ANTENNA_BUFFER SRAM_LEAD SRAM_LEAD_TOLERANCE CLOCK_TRIM_CELLS CLOCK_TAP_SIZES,"$(name)=$(TOP_$(name))")
 
 .PHONY: top-cts top-route top-eco top-fix top-margin top-final top-gds
 
@@ -133,9 +133,9 @@ $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/w
 		flow/top/reroute.tcl flow/top/arrivals.tcl flow/top/clock_trim.tcl flow/top/fanout.tcl flow/top/fix.tcl top-always
 	$(call top_key,$(TOP_FIX_SETTINGS),$(TOP_TILE_CLOCK))
 
-$(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/reroute.tcl \
-		flow/top/margin.tcl top-always
-	$(call top_key,$(TOP_MARGIN_SETTINGS))
+$(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/reroute.tcl flow/top/arrivals.tcl \
+		flow/top/clock_trim.tcl flow/top/margin.tcl top-always
+	$(call top_key,$(TOP_MARGIN_SETTINGS),$(TOP_TILE_CLOCK))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/margin.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
 		flow/checks/clock_report.tcl top-always
@@ -201,7 +201,7 @@ $(TOP_BUILD)/5_margin.odb: $(TOP_KEYS)/margin.key | $(TOP_BUILD)/5_fix.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	rm -f $@ $(TOP_BUILD)/5_margin_partial*
 	time TOP_MARGIN_INPUT=$(TOP_BUILD)/5_fix.odb TOP_MARGIN_SPEF=$(TOP_BUILD)/5_fix_partial.spef \
-		TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial \
+		TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial TOP_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
 		$(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/margin.tcl 2>&1 | tee $(TOP_LOGS)/5_margin.log
 	mv $(TOP_BUILD)/5_margin_partial.odb $@
 

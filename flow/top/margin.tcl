@@ -20,6 +20,65 @@ foreach net [$block getNets] {
   }
 }
 
+# SRAM clock pins still early
+# The fix stage only resizes the delay chain of an SRAM clock pin, and
+# u_gain3's chain was at its slowest size with the pin 0.05 ns early against
+# the register mean of both levels. A pin still more than
+# TOP_SRAM_LEAD_TOLERANCE early gets one more buffer in front of it, which
+# the trim then sizes.
+source $::env(TOP_SCRIPTS)/arrivals.tcl
+source $::env(TOP_SCRIPTS)/clock_trim.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(TOP_MARGIN_SPEF)]_$corner.spef
+}
+read_sdc $::env(TOP_SDC)
+set register_pins {}
+foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+  if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set file [open $::env(TOP_TILE_CLOCK)]
+set tile_clock [dict create {*}[regsub -all -line {^#.*$} [read $file] {}]]
+close $file
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "clutter_tile"} {
+    lappend tile_pins [get_pins [$inst getName]/clk]
+  }
+}
+set count [llength $register_pins]
+set sum [expr {[mean_arrival $register_pins slow] * $count}]
+foreach pin $tile_pins {
+  set sum [expr {$sum + [dict get $tile_clock registers] * ([arrival $pin slow 0] + [dict get $tile_clock mean])}]
+  incr count [dict get $tile_clock registers]
+}
+set register_mean [expr {$sum / $count}]
+set before [snapshot]
+set early 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "clutter_tile"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/A_CLK]
+  set lead [expr {$register_mean - [arrival $pin slow]}]
+  if {$lead - $::env(TOP_SRAM_LEAD) <= $::env(TOP_SRAM_LEAD_TOLERANCE)} {
+    continue
+  }
+  if {!$early} {
+    remove_fillers
+  }
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $::env(TOP_CLOCK_TRIM_CELLS) end] -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -buffer_name clock_lag_margin_$early -net_name clock_lag_margin_net_$early \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  trim_sram $inst [expr {$register_mean - $::env(TOP_SRAM_LEAD)}]
+  puts [format "%s: lead %.3f ns, %.3f with one more buffer" [$inst getName] $lead \
+    [expr {$register_mean - [arrival $pin slow]}]]
+  incr early
+}
+puts [format "SRAM clock pins given one more buffer: %d, register mean %.3f ns on both levels" $early $register_mean]
+
 # Extraction with a load margin
 # The fix stage's extraction put u_record0's A_DOUT[42] at its limit of
 # 64 fF, and the final extraction at 64.22 fF. Its slow corner is read with
@@ -52,9 +111,10 @@ foreach line [split $violators \n] {
   }
 }
 puts "Drivers within $::env(TOP_LOAD_MARGIN)% of their load limit: [llength $drivers]"
-if {[llength $drivers]} {
-  set before [snapshot]
-  remove_fillers
+if {[llength $drivers] || $early} {
+  if {!$early} {
+    remove_fillers
+  }
   set count 0
   foreach pin_name $drivers {
     set pin [get_pins $pin_name]
