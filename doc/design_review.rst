@@ -9,7 +9,7 @@ check of the interface contract and the reset scheme. Each row gives the
 failing case, its severity, the fix now in the design and what covers it.
 Runs named ``test=...`` are runs of the top testbench unless marked as the
 tile bench. The top sign-off is the full sign-off run of the top of
-commit 0f292e7, recorded in runs/2026-12-24-closure. Its
+commit 6b14933, recorded in runs/2026-12-24-closure. Its
 bench check passed all nine runs of the top testbench, and its
 gate-level check passed them again on the synthesized and the final
 netlist from four initial states. The tile sign-off is the tile's
@@ -200,9 +200,9 @@ run.
        stage trimmed the SRAM chains after routing, skew was 0.724 ns and
        u_record3 led by 0.406 ns. On the closure pass of 2026-12-24 the
        fix stage trims each SRAM lead against the register mean of both
-       levels: skew 0.665 ns, insertion 2.833 ns, nine leads at 0.290 to
-       0.309 ns, but u_gain3 at 0.362 ns, whose chain has no slower size
-       left (pending). The check also fails on the tile's port registers
+       levels, and the margin stage gives u_gain3's chain one more buffer:
+       skew 0.618 ns, insertion 2.833 ns, SRAM leads 0.290 to 0.312 ns.
+       The check fails only on the tile's port registers
        (R17). Hold-buffer share (``make own-checks``): tile 4.45%, top 2.72%
        (runs/2026-12-24-closure).
    * - R16

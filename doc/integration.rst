@@ -11,7 +11,7 @@ generator*, and the design in *Specification of the clutter generator*.
 
 The figures in these notes come from the databases of the closure pass
 recorded in runs/2026-12-24-closure, in which both levels were rebuilt
-from an empty build folder at commit 0f292e7 and went through their full
+from an empty build folder at commit 6b14933 and went through their full
 sign-off runs. Each table names the run or report it was taken from. The
 pin, supply and clock tables are printed by
 ``scripts/integration_tables.tcl`` from the repository root:
@@ -108,7 +108,7 @@ asynchronous to ``clk``. In the ``shift`` mode both clocks run at 40 ns.
 ========  ======  =========  ========  ==============  ==============  ========  =========  =====
 Clock     Corner  Registers  Mean      Tile pins       Inside tiles    Earliest  Insertion  Skew
 ========  ======  =========  ========  ==============  ==============  ========  =========  =====
-clk       slow    3099       2.607     1.212 to 1.216  1.307 to 1.464  2.167     2.803      0.511
+clk       slow    3099       2.607     1.212 to 1.216  1.307 to 1.464  2.215     2.803      0.478
 clk       fast    3099       1.153     0.518 to 0.529  0.601 to 0.678  0.902     1.260      0.319
 ring_clk  slow    63         0.876     0.767 to 0.800  0.247 to 0.263  0.815     1.103      0.288
 ring_clk  fast    63         0.369     0.318 to 0.340  0.110 to 0.128  0.333     0.486      0.152
@@ -135,13 +135,13 @@ slow corner only and reads somewhat higher than the views:
 ==========  ==========================  ==========  =========  =====
 Clock       Mean over both levels (ns)  Sinks       Insertion  Skew
 ==========  ==========================  ==========  =========  =====
-clk         2.644                       10,089      2.833      0.665
+clk         2.644                       10,089      2.833      0.618
 ring_clk    1.032                       203         1.188      0.373
 ==========  ==========================  ==========  =========  =====
 
 Both clocks meet the block's plan of at most 5.1 ns insertion and 0.7 ns
 skew at the slow corner. At the slow corner the views give 0.030 ns less
-insertion and 0.154 ns less skew than the flat check for ``clk``, and
+insertion and 0.140 ns less skew than the flat check for ``clk``, and
 0.085 ns less insertion and skew for ``ring_clk``. At the fast corner only the figures
 from the views exist, and they may be low in the same way.
 
@@ -357,13 +357,11 @@ Limitations and open items
 
 The closure pass (runs/2026-12-24-closure) passes sign-off at both
 levels, but the block is not signed off, because the flat clock check of
-the project fails. It stands in ``signoff/pending`` with its figures.
+the project fails on the tile's port registers. It stands in ``signoff/pending`` with its figures.
 
 * The flat check finds the tile's ``clk`` port registers up to 59 ps from
   their tile's mean against 50 ps. Neighbour hold is still positive at
   fast, 0.490 ns or more between tiles.
-* The SRAM clock pin of u_gain3 leads the register mean of both levels by
-  0.362 ns against 0.35 at most. The other nine lie at 0.290 to 0.309 ns.
 * The clock figures at the fast corner rest on the tile's views, because
   the flat clock check runs at the slow corner only.
 * Sign-off's DRC checks the tiles and the SRAMs as black boxes (the tile

@@ -25,7 +25,7 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-23      top         final   +0.102     0          +0.041     0         0      396,499      2026-12-23-release
 12-24      top         place   -0.041     -0.041     -0.600     n/a       n/a    n/a          2026-12-24-closure
 12-24      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-24-closure
-12-24      top         final   +0.152     0          +0.065     0         0      396,310      2026-12-24-closure
+12-24      top         final   +0.152     0          +0.065     0         0      396,325      2026-12-24-closure
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
@@ -43,5 +43,5 @@ The rows of 2026-12-23-release are release 1.0, one clean rebuild of both levels
 SRAM clock trim. Both levels pass sign-off there.
 
 The rows of 2026-12-24-closure are a rebuild of both levels from an empty build folder on a new machine at
-0f292e7, with the feeder band sized for its antenna diodes, a reworked fix stage and a new margin stage. Both
+6b14933, with the feeder band sized for its antenna diodes, a reworked fix stage and a new margin stage. Both
 levels pass sign-off there.

@@ -1,18 +1,18 @@
 name,figure,value
 clutter_gen,bench_ring_interval_cycles,16
-clutter_gen,cell_area_um2,396310
+clutter_gen,cell_area_um2,396325
 clutter_gen,core_area_um2,4.93253e+06
 clutter_gen,die_area_um2,4.9826e+06
 clutter_gen,excepted_endpoints,1484
 clutter_gen,exceptions,10
-clutter_gen,hold_slack_ns,0.064459
+clutter_gen,hold_slack_ns,0.06446
 clutter_gen,max_delays_ns,8.51
 clutter_gen,period_ns,8.51
-clutter_gen,power_mw,146.047
-clutter_gen,setup_slack_ns,0.151603
+clutter_gen,power_mw,146.049
+clutter_gen,setup_slack_ns,0.151521
 clutter_gen,synth_cells,12059
 clutter_gen,timed_endpoints,16483
-clutter_gen,wire_length_um,2.47554e+06
+clutter_gen,wire_length_um,2.47551e+06
 clutter_tile,cell_area_um2,321401
 clutter_tile,core_area_um2,567432
 clutter_tile,die_area_um2,585859

@@ -9,15 +9,14 @@ holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a t
 <img src="runs/2026-12-24-closure/top_final.png" width="420" alt="routed top of the closure pass: four tiles in a row at the north, SRAM rows below">
 
 The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
-closure pass of 2026-12-24, built from commit 0f292e7 in an empty build folder (runs/2026-12-24-closure). Both
+closure pass of 2026-12-24, built from commit 6b14933 in an empty build folder (runs/2026-12-24-closure). Both
 levels pass their full sign-off runs there (SIGNOFF PASS, tile 29 checks, top 30). The design is not signed off,
-because the flat clock check still fails: the tile's port registers spread 59 ps against 50, and one SRAM clock
-pin (u_gain3) leads by 0.362 ns against 0.30 +- 0.05. Flat timing, scan shift, four-state, the strict antenna deck,
+because the flat clock check still fails on the tile's port registers, which spread 59 ps against 50. Flat timing, scan shift, four-state, the strict antenna deck,
 the hand-off and the other own checks pass.
 
 ## Targets and results
 
-All figures are from the closure pass at commit 0f292e7 (runs/2026-12-24-closure). The tile is identical to release
+All figures are from the closure pass at commit 6b14933 (runs/2026-12-24-closure). The tile is identical to release
 1.0.
 
 | Target | Required | Measured | Run |
@@ -25,10 +24,10 @@ All figures are from the closure pass at commit 0f292e7 (runs/2026-12-24-closure
 | Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.152 ns (func), +0.641 ns (shift) | sign-off |
 | Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.065 ns | sign-off |
 | Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.490 ns | `make flat-timing` |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.833 ns and 0.665 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.833 ns and 0.618 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
 | Tile clock pins | within 50 ps | 4 ps (flat) | `make clock-sinks` |
 | Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | `make clock-sinks` |
-| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.290 to 0.309 ns, but u_gain3 0.362 ns (open) | `make clock-sinks` |
+| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.290 to 0.312 ns | `make clock-sinks` |
 | Fanout | at most 8 on every pin | none over at either level | sign-off |
 | Antennas, kit deck without diode credit | no gate over a ratio of 220 | no gate flagged | `make antenna-strict` |
 | Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off, `make own-checks` |
@@ -53,10 +52,9 @@ The open items stand in `signoff/pending` with their figures.
   tile's tree and repair stages brought the tile's own figure to 45 ps. Sign-off's extraction of the tile reads
   50 ps, and the rest comes from the flat context. The early groups already have their smallest leaf driver, so
   the next step is a delay stage in front of them.
-- u_gain3's SRAM clock pin leads the register mean of both levels by 0.362 ns against 0.35 at most. Its delay
-  chain is at its slowest size, and the fix stage only resizes, so it needs a delay stage too.
-- Sign-off reads some SRAM outputs close to their 64 fF load limit (u_record0's A_DOUT[37] at 63.27 fF). The margin
-  stage buffers only the drivers within 3% of the limit on the flow's extraction, which reads up to about 2% lower.
+- The margin stage buffers the drivers within 3% of their load limit on the flow's extraction, which read up to about
+  2% lower than sign-off's on one build (u_record0's A_DOUT[37] at 63.27 fF against 64, now 60.82 fF). A larger gap
+  would pass the stage and fail sign-off.
 
 ## RTL freeze
 
