@@ -28,11 +28,15 @@ top sign-off at 0f292e7 (``--record``)      25 min
 ``make signoff`` at 0f292e7                 11 min
 margin stage again, final and GDS           7 min
 top sign-off (``-j 8 --record``)            28 min
+``make signoff``                            34 min
 ==========================================  ========
 
 ``make signoff`` at 0f292e7 rebuilt nothing, reported both sign-off runs as passed and ran the
 hand-off and the own checks side by side. At 6b14933 only the margin stage and what follows were
-rerun, and ``make clock-sinks`` was run on that build's sign-off.
+rerun. ``make signoff`` there rebuilt no database but ran both sign-off runs again, since its rules
+compare dates and the checkout was newer than their reports (tile SIGNOFF PASS with 29 checks, top
+SIGNOFF PASS with 31, its record check passing against the new record), and then the hand-off and
+the own checks.
 
 Feeder band utilization
 -----------------------
@@ -195,7 +199,7 @@ The worst setup path in ``shift`` is ``rst_n`` to ``load_ready`` at +0.641 ns, w
 Own checks
 ----------
 
-``make signoff`` on the build of 0f292e7, with ``make clock-sinks`` run again at 6b14933::
+``make signoff`` on the build of 6b14933::
 
     PASS handoff
     PASS scan_shift
@@ -210,7 +214,7 @@ Own checks
 check             result
 ================  ======================================================================
 flat_timing       PASS in func and shift. Least hold at fast between tiles 0.490 ns,
-                  feeders to tiles 0.402 ns, tile 3 to the top 0.234 ns
+                  feeders to tiles 0.373 ns, tile 3 to the top 0.234 ns
 clock_sinks       FAIL on the tile's port registers only (-0.059 to +0.023 ns from
                   their tile's mean against 0.050). Skew 0.618 ns (0.7), insertion
                   2.833 ns (5.1), tile pin spread 0.004 ns (0.050) and SRAM lead

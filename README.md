@@ -10,9 +10,10 @@ holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a t
 
 The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
 closure pass of 2026-12-24, built from commit 6b14933 in an empty build folder (runs/2026-12-24-closure). Both
-levels pass their full sign-off runs there (SIGNOFF PASS, tile 29 checks, top 30). The design is not signed off,
-because the flat clock check still fails on the tile's port registers, which spread 59 ps against 50. Flat timing, scan shift, four-state, the strict antenna deck,
-the hand-off and the other own checks pass.
+levels pass their full sign-off runs there (SIGNOFF PASS, tile 29 checks, top 30 with `--record` and 31 in `make
+signoff`). The design is not signed off, because the flat clock check still fails on the tile's port registers,
+which spread 59 ps against 50. Flat timing, scan shift, four-state, the strict antenna deck, the hand-off and the
+other own checks pass.
 
 ## Targets and results
 
