@@ -8,16 +8,22 @@ export TILE_CTS_LEAF_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_
 export TILE_CTS_DELAY_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export TILE_CTS_PORT_SPREAD = 0.03
 export TILE_CLOCK_WIRE_RC = 1.54329e-3 1.82832e-4 6.31424e-4 1.66454e-4
+export TILE_CLOCK_ROOT_CELL = sg13g2_buf_16
 
 # Repair
 # Hold on the feed input paths at the fast corner lost 0.1 to 0.15 ns from
 # the flow's own figures to sign-off's extraction at minimum RC, mostly on
 # the long wire behind each input buffer, so hold is repaired to 0.12 ns
-# before routing and to 0.15 ns on the extracted layout.
+# before routing and to 0.15 ns on the extracted layout, once on the routed
+# tile and once more on the rerouted one.
 export TILE_SETUP_MARGIN = 0.1
 export TILE_HOLD_MARGIN = 0.12
 export TILE_ECO_HOLD_MARGIN = 0.15
 export TILE_ECO_PORT_SPREAD = 0.035
+# Slew limit on the loads of a port branch buffer while it is sized on the
+# extracted tree: the specification's 150 ps at the typical corner, applied
+# at the slow one.
+export TILE_ECO_CLOCK_SLEW = 0.15
 export TILE_HOLD_BUFFER_PERCENT = 8
 
 # Routing
@@ -35,18 +41,21 @@ TILE_SIGNOFF_OUT ?= build/signoff_tile_full
 TILE_SIGNOFF_CORES ?= 8
 
 TILE_CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_LEAF_SIZES \
-	CTS_DELAY_SIZES CTS_PORT_SPREAD CLOCK_WIRE_RC SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
+	CTS_DELAY_SIZES CTS_PORT_SPREAD CLOCK_WIRE_RC CLOCK_ROOT_CELL SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
 TILE_ROUTE_SETTINGS = $(foreach name,ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ANTENNA_CELL ROUTE_MIN_SLACK \
 	SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
 TILE_ECO_SETTINGS = $(foreach name,ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ANTENNA_CELL ECO_HOLD_MARGIN \
-	ECO_PORT_SPREAD CTS_LEAF_SIZES HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
+	ECO_PORT_SPREAD ECO_CLOCK_SLEW CTS_LEAF_SIZES HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
+TILE_HOLD_SETTINGS = $(foreach name,ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ANTENNA_CELL ECO_HOLD_MARGIN ECO_PORT_SPREAD \
+	CTS_LEAF_SIZES HOLD_BUFFER_PERCENT,$(name)=$(TILE_$(name)))
 TILE_FINAL_SETTINGS = FILL_CELLS=$(TILE_FILL_CELLS)
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-signoff
+.PHONY: tile-cts tile-route tile-eco tile-hold tile-final tile-gds tile-signoff
 
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_eco.odb
+tile-hold: $(TILE_BUILD)/5_hold.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 
@@ -79,10 +88,14 @@ $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) flow/common.mk flo
 	$(call settings_stamp,$(TILE_ROUTE_SETTINGS))
 
 $(TILE_STAMPS)/eco.sha: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef $(TILE_SDC) flow/common.mk \
-		flow/tile/load.tcl flow/tile/port_clock.tcl flow/tile/eco.tcl FORCE
+		flow/tile/load.tcl flow/tile/port_clock.tcl flow/tile/hold_route.tcl flow/tile/eco.tcl FORCE
 	$(call settings_stamp,$(TILE_ECO_SETTINGS))
 
-$(TILE_STAMPS)/final.sha: $(TILE_BUILD)/5_eco.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/finish.tcl FORCE
+$(TILE_STAMPS)/hold.sha: $(TILE_BUILD)/5_eco.odb $(TILE_BUILD)/5_eco.spef $(TILE_SDC) flow/common.mk \
+		flow/tile/load.tcl flow/tile/port_clock.tcl flow/tile/hold_route.tcl flow/tile/hold.tcl FORCE
+	$(call settings_stamp,$(TILE_HOLD_SETTINGS))
+
+$(TILE_STAMPS)/final.sha: $(TILE_BUILD)/5_hold.odb $(TILE_SDC) flow/common.mk flow/tile/load.tcl flow/tile/finish.tcl FORCE
 	$(call settings_stamp,$(TILE_FINAL_SETTINGS))
 
 $(TILE_STAMPS)/gds.sha: $(TILE_BUILD)/6_final.def FORCE
@@ -99,11 +112,18 @@ $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef &: $(TILE_STAMPS)/route.sha
 	{ time openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) flow/tile/route.tcl; } 2>&1 \
 		| tee $(TILE_LOGS)/5_route.log
 
-# Hold repair on extracted parasitics
-$(TILE_BUILD)/5_eco.odb: $(TILE_STAMPS)/eco.sha
+# Port register trim and hold repair on extracted parasitics, and the
+# extraction of the rerouted layout
+$(TILE_BUILD)/5_eco.odb $(TILE_BUILD)/5_eco.spef &: $(TILE_STAMPS)/eco.sha
 	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
 	{ time openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) flow/tile/eco.tcl; } 2>&1 \
 		| tee $(TILE_LOGS)/5_eco.log
+
+# Second hold repair on that extraction
+$(TILE_BUILD)/5_hold.odb: $(TILE_STAMPS)/hold.sha
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	{ time openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) flow/tile/hold.tcl; } 2>&1 \
+		| tee $(TILE_LOGS)/5_hold.log
 
 # Fill, final database and DEF
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def &: $(TILE_STAMPS)/final.sha

@@ -23,6 +23,25 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(TILE_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TILE_CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(TILE_CTS_BUF_DISTANCE)
+
+# Root buffer
+# The tree builder hangs two branches straight on the clk port: the gated
+# datapath tree and the delay chain ahead of the free branch, which holds
+# every port register. The port net carries 81 fF of wire to them, so the
+# split between the branches followed the port's driver: on the flat
+# netlist, driven by the top's tree, the port registers came out 8 ps
+# earlier against the tile mean than in the tile's own run with the SDC's
+# driving cell (sign-off extraction of the build of 6b14933). One buffer at
+# the port drives both branches, so that only its own delay, which every
+# sink shares, depends on the driver outside.
+set port_box [[[ord::get_db_block] findBTerm clk] getBBox]
+set core_box [[ord::get_db_block] getCoreArea]
+set root_location [list [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+  [ord::dbu_to_microns [$core_box yMin]]]
+set root_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+insert_buffer -buffer_cell $::env(TILE_CLOCK_ROOT_CELL) -load_pins $root_loads -location $root_location \
+  -buffer_name clkbuf_root_clk
+puts "Root buffer at the clk port drives [llength $root_loads] branches"
 detailed_placement
 
 # Port registers

@@ -1,6 +1,6 @@
 # clutter_tile fill, final database and timing
 
-set stage_input $::env(TILE_BUILD)/5_eco.odb
+set stage_input $::env(TILE_BUILD)/5_hold.odb
 source flow/tile/load.tcl
 
 # Filler cells

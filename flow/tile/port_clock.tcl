@@ -23,11 +23,21 @@ proc port_clock_pins {registers sinks} {
   return $pins
 }
 
+# Latency in ns that the timer cannot see, by pin name and corner. The
+# tile's ECO stage adds the extracted wire delay that a new buffer's input
+# lacks in its session.
+set ::latency_correction [dict create]
+
 # {corner ns} of the clk latency at each pin
 proc pin_latency {pin} {
   set found {}
+  set name [get_full_name $pin]
   dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-    dict set found $corner [expr {$seconds * 1e9}]
+    set latency [expr {$seconds * 1e9}]
+    if {[dict exists $::latency_correction $name $corner]} {
+      set latency [expr {$latency + [dict get $::latency_correction $name $corner]}]
+    }
+    dict set found $corner $latency
   }
   return $found
 }
