@@ -1,28 +1,28 @@
 name,figure,value
 clutter_gen,bench_ring_interval_cycles,16
-clutter_gen,cell_area_um2,396325
+clutter_gen,cell_area_um2,394957
 clutter_gen,core_area_um2,4.93253e+06
 clutter_gen,die_area_um2,4.9826e+06
-clutter_gen,excepted_endpoints,1484
+clutter_gen,excepted_endpoints,1488
 clutter_gen,exceptions,10
-clutter_gen,hold_slack_ns,0.06446
+clutter_gen,hold_slack_ns,0.060356
 clutter_gen,max_delays_ns,8.51
 clutter_gen,period_ns,8.51
-clutter_gen,power_mw,146.049
-clutter_gen,setup_slack_ns,0.151521
+clutter_gen,power_mw,148.419
+clutter_gen,setup_slack_ns,0.086643
 clutter_gen,synth_cells,12059
-clutter_gen,timed_endpoints,16483
-clutter_gen,wire_length_um,2.47551e+06
-clutter_tile,cell_area_um2,321401
+clutter_gen,timed_endpoints,16485
+clutter_gen,wire_length_um,2.47149e+06
+clutter_tile,cell_area_um2,323292
 clutter_tile,core_area_um2,567432
 clutter_tile,die_area_um2,585859
 clutter_tile,excepted_endpoints,472
 clutter_tile,exceptions,7
-clutter_tile,hold_slack_ns,0.040437
+clutter_tile,hold_slack_ns,0.142966
 clutter_tile,max_delays_ns,8.51
 clutter_tile,period_ns,8.51
-clutter_tile,power_mw,27.4711
-clutter_tile,setup_slack_ns,1.14892
+clutter_tile,power_mw,28.0849
+clutter_tile,setup_slack_ns,0.951278
 clutter_tile,synth_cells,19467
 clutter_tile,timed_endpoints,8018
-clutter_tile,wire_length_um,746537
+clutter_tile,wire_length_um,749435

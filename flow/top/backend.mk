@@ -99,9 +99,13 @@ TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_
 	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
 
 # drivers near their load limit
-# The fix stage's extraction and sign-off's differ by a few tenths of a
-# percent, which left u_record0's A_DOUT[42] at 64.22 fF against 64.
-export TOP_LOAD_MARGIN = 3
+# Sign-off's extraction reads some nets above the fix stage's: u_record0's
+# A_DOUT[42] came out at 64.22 fF against 64 with no margin. On the build
+# of 4f16c2d, over the 984 nets of more than 0.1 pF, sign-off read up to
+# 6.3% more than the fix stage's extraction at slow (median 0.0%), and
+# u_gain_pass.gain_value[10] reached 302.8 fF against 300 with a margin of
+# 3%, so the margin covers the largest gap seen.
+export TOP_LOAD_MARGIN = 7
 TOP_MARGIN_SETTINGS = $(foreach name,LOAD_MARGIN FIX_BUFFER CORNER_CAP_SCALE DONT_USE MAX_ROUTING_LAYER CLOCK_LAYERS \
 	ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 FILL_CELLS ROUTE_THREADS ECO_ANTENNA_ROUNDS DIODE_CELL \
 	ANTENNA_MARGIN ANTENNA_BUFFER SRAM_LEAD SRAM_LEAD_TOLERANCE CLOCK_TRIM_CELLS CLOCK_TAP_SIZES,"$(name)=$(TOP_$(name))")

@@ -81,9 +81,10 @@ puts [format "SRAM clock pins given one more buffer: %d, register mean %.3f ns o
 
 # Extraction with a load margin
 # The fix stage's extraction put u_record0's A_DOUT[42] at its limit of
-# 64 fF, and the final extraction at 64.22 fF. Its slow corner is read with
-# TOP_LOAD_MARGIN percent more capacitance, so that every driver within that
-# margin of its limit shows as a violator. Extracting here instead left
+# 64 fF, and the final extraction at 64.22 fF; on a later build sign-off
+# read up to 6.3% more than the fix stage on nets over 0.1 pF. Its slow
+# corner is read with TOP_LOAD_MARGIN percent more capacitance, so that
+# every driver within that margin of its limit shows as a violator. Extracting here instead left
 # wires that the router could not read again (DRT-1010).
 set file [open $::env(TOP_MARGIN_SPEF)]
 set text [read $file]

@@ -99,6 +99,6 @@ input (`make selftest-scan-sim selftest-four-state own-checks-selftest`, `script
 throughput is judged by the sign-off command's goal on the workload run, so it has no script of its own.
 `make handoff` packs the GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner and SDC per mode and corner of both levels into `build/handoff`, with a manifest, from databases that match their sign-off reports, and `make handoff-check` loads each view into OpenROAD, OpenSTA and KLayout.
 
-Stage targets: `make tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds
+Stage targets: `make tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-hold tile-final tile-gds
 tile-signoff tile-abstract` and `make top-synth top-floorplan top-place top-cts top-route top-eco top-fix top-margin top-final
 top-gds top-signoff`. A stage reruns only when the content of its inputs changes.
