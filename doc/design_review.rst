@@ -9,11 +9,11 @@ check of the interface contract and the reset scheme. Each row gives the
 failing case, its severity, the fix now in the design and what covers it.
 Runs named ``test=...`` are runs of the top testbench unless marked as the
 tile bench. The top sign-off is the full sign-off run of the top of
-commit 6b14933, recorded in runs/2026-12-24-closure. Its
+commit f5ac62c, recorded in runs/2026-12-24-port-registers. Its
 bench check passed all nine runs of the top testbench, and its
 gate-level check passed them again on the synthesized and the final
 netlist from four initial states. The tile sign-off is the tile's
-sign-off run of the same closure pass (SIGNOFF PASS), which passed the
+sign-off run of the same pass (commit 4f16c2d, SIGNOFF PASS), which passed the
 three runs of the tile bench in the same two ways. An
 entry that names neither says where its check ran, or that it has not
 run.
@@ -201,10 +201,12 @@ run.
        u_record3 led by 0.406 ns. On the closure pass of 2026-12-24 the
        fix stage trims each SRAM lead against the register mean of both
        levels, and the margin stage gives u_gain3's chain one more buffer:
-       skew 0.618 ns, insertion 2.833 ns, SRAM leads 0.290 to 0.312 ns.
-       The check fails only on the tile's port registers
-       (R17). Hold-buffer share (``make own-checks``): tile 4.45%, top 2.72%
-       (runs/2026-12-24-closure).
+       skew 0.618 ns, insertion 2.833 ns, SRAM leads 0.290 to 0.312 ns
+       (runs/2026-12-24-closure). On the port-register pass of 2026-12-24,
+       whose tile has a root buffer and delay stages, every item passes:
+       skew 0.669 ns, insertion 3.003 ns, SRAM leads 0.251 to 0.337 ns,
+       tile clock pins 4 ps apart. Hold-buffer share (``make own-checks``):
+       tile 4.62%, top 2.55% (runs/2026-12-24-port-registers).
    * - R16
      - Metal1 rails and Metal5 straps are both horizontal, so only the
        rails right under a strap are joined and the rest float.
@@ -223,12 +225,16 @@ run.
      - Tile clock pins within 50 ps of each other, port registers within
        50 ps of the tile mean.
      - Flat timing of all four tiles (``make flat-timing``, both modes) on
-       the closure pass of 2026-12-24: every boundary path meets setup at
-       slow and hold at slow and fast, with hold between neighbouring
-       tiles 0.490 ns or more at fast (runs/2026-12-24-closure). The port
-       registers lie up to 59 ps from their tile's mean against 50 ps
-       (``make clock-sinks``, same pass), which stays open after three
-       attempts.
+       the port-register pass of 2026-12-24: every boundary path meets
+       setup at slow and hold at slow and fast, with hold between
+       neighbouring tiles 0.624 ns or more at fast and 0.228 ns from tile 3
+       to the top. The port registers lie within 34 ps of their tile's mean
+       against 50 ps and the tile clock pins within 4 ps (``make
+       clock-sinks``, same pass, runs/2026-12-24-port-registers). The
+       closure pass before it read 59 ps after three attempts; the fourth
+       put a root buffer at the tile's ``clk`` port, so that the split
+       between the tile's two branches no longer follows the top's driver,
+       and delay stages and a port-branch trim on the extracted tile.
    * - S1
      - A second dwell header while one is pending holds ``load_ready`` low.
        The run command that would use the first header is queued behind

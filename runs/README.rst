@@ -26,6 +26,9 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-24      top         place   -0.041     -0.041     -0.600     n/a       n/a    n/a          2026-12-24-closure
 12-24      tile        final   +1.149     0          +0.040     0         0      321,401      2026-12-24-closure
 12-24      top         final   +0.152     0          +0.065     0         0      396,325      2026-12-24-closure
+12-24      tile        final   +0.951     0          +0.143     0         0      323,292      2026-12-24-port-registers
+12-24      top         final   +0.083     0          +0.051     0         0      394,900      2026-12-24-port-registers
+12-24      top         final   +0.087     0          +0.060     0         0      394,957      2026-12-24-port-registers
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 
 The second top row is after the output stage got its own increment stage and the FIFO a head register, and
@@ -45,3 +48,8 @@ SRAM clock trim. Both levels pass sign-off there.
 The rows of 2026-12-24-closure are a rebuild of both levels from an empty build folder on a new machine at
 6b14933, with the feeder band sized for its antenna diodes, a reworked fix stage and a new margin stage. Both
 levels pass sign-off there.
+
+The rows of 2026-12-24-port-registers are the tile rebuilt from its clock tree with a root buffer, delay stages and
+a second hold repair (commit 4f16c2d), and the top rebuilt from synthesis on its views. The first top row failed
+sign-off on one load (302.8 fF against 300); the second is the same top with its margin stage, final and GDS stages
+rerun at f5ac62c with a 7% load margin, which signs off.

@@ -163,16 +163,16 @@ Timing by level, mode and corner
 
 Sign-off figures in ns. The tile's are those of its sign-off run in this pass, equal to release 1.0.
 
-==============  ======  ======  =====  ======  ======  ======
-level, mode     setup                  hold
---------------  ---------------------  ----------------------
-                slow    typ     fast   slow    typ     fast
-==============  ======  ======  =====  ======  ======  ======
-tile, func      +1.149  +2.715  +3.283 +0.402  +0.248  +0.040
-tile, shift     +6.822  +7.510  +7.891 +0.402  +0.248  +0.040
-top, func       +0.152  +1.806  +2.497 +0.143  +0.096  +0.065
-top, shift      +0.641  +1.960  +2.682 +0.143  +0.096  +0.065
-==============  ======  ======  =====  ======  ======  ======
+==============  ======  ======  ======  ======  ======  ======
+level, mode     setup                   hold
+--------------  ----------------------  ----------------------
+                slow    typ     fast    slow    typ     fast
+==============  ======  ======  ======  ======  ======  ======
+tile, func      +1.149  +2.715  +3.283  +0.402  +0.248  +0.040
+tile, shift     +6.822  +7.510  +7.891  +0.402  +0.248  +0.040
+top, func       +0.152  +1.806  +2.497  +0.143  +0.096  +0.065
+top, shift      +0.641  +1.960  +2.682  +0.143  +0.096  +0.065
+==============  ======  ======  ======  ======  ======  ======
 
 Worst paths (func), from sign-off's reports::
 

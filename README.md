@@ -6,56 +6,57 @@ three pulse lanes, look up sine and cosine, scale by the patch gain and sum over
 holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a tile and the output FIFO, and sends one
 96-bit word of three complex samples for every ring, one ring every 16 cycles.
 
-<img src="runs/2026-12-24-closure/top_final.png" width="420" alt="routed top of the closure pass: four tiles in a row at the north, SRAM rows below">
+<img src="runs/2026-12-24-port-registers/top_final.png" width="420" alt="routed top of the port-register pass: four tiles in a row at the north, SRAM rows below">
 
 The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
-closure pass of 2026-12-24, built from commit 6b14933 in an empty build folder (runs/2026-12-24-closure). Both
-levels pass their full sign-off runs there (SIGNOFF PASS, tile 29 checks, top 30 with `--record` and 31 in `make
-signoff`). The design is not signed off, because the flat clock check still fails on the tile's port registers,
-which spread 59 ps against 50. Flat timing, scan shift, four-state, the strict antenna deck, the hand-off and the
-other own checks pass.
+port-register pass of 2026-12-24 (runs/2026-12-24-port-registers): the tile built at commit 4f16c2d and the top
+rebuilt on its views, with its last stages rerun at f5ac62c. Both levels pass their full sign-off runs (SIGNOFF PASS,
+tile 28 and top 30 checks, each with `--record`), and `make signoff` passes all 12 of its steps. Nothing is left in
+`signoff/pending`.
 
 ## Targets and results
 
-All figures are from the closure pass at commit 6b14933 (runs/2026-12-24-closure). The tile is identical to release
-1.0.
+All figures are from the port-register pass (runs/2026-12-24-port-registers): the tile from the build of 4f16c2d,
+the top, flat and own-check figures from the build of f5ac62c.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.149 ns; top +0.152 ns (func), +0.641 ns (shift) | sign-off |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.040 ns; top +0.065 ns | sign-off |
-| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.490 ns | `make flat-timing` |
-| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 2.833 ns and 0.618 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +0.951 ns; top +0.087 ns (func), +0.509 ns (shift) | sign-off |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.143 ns; top +0.060 ns | sign-off |
+| Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.624 ns | `make flat-timing` |
+| Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 3.003 ns and 0.669 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
 | Tile clock pins | within 50 ps | 4 ps (flat) | `make clock-sinks` |
-| Tile port registers | within 50 ps of the tile mean | 59 ps flat, 45 ps on the tile's own extraction (open after three attempts) | `make clock-sinks` |
-| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.290 to 0.312 ns | `make clock-sinks` |
+| Tile port registers | within 50 ps of the tile mean | 34 ps flat, the same on the tile's own sign-off extraction | `make clock-sinks` |
+| SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.251 to 0.337 ns | `make clock-sinks` |
 | Fanout | at most 8 on every pin | none over at either level | sign-off |
-| Antennas, kit deck without diode credit | no gate over a ratio of 220 | no gate flagged | `make antenna-strict` |
-| Static IR drop | 3% per rail, shared between levels | tile 0.246%, top 0.158%, sum 0.403% | sign-off, `make own-checks` |
-| Power | reported | 146.0 mW on the workload at typical | top sign-off |
+| Antennas, kit deck without diode credit | no gate over a ratio of 220 | 4 gates at ratios 200.0 to 201.2, none over 220 | `make antenna-strict` |
+| Static IR drop | 3% per rail, shared between levels | tile 0.261%, top 0.161%, sum 0.422% | sign-off, `make own-checks` |
+| Power | reported | 148.4 mW on the workload at typical | top sign-off |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
 | Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim` |
 | Four-state reset | no control output unknown after reset | none unknown | `make four-state` |
 | Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
 | Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized | top sign-off |
 | Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,982,597 um2 | sign-off goals |
-| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.45% and top 2.72% | `make own-checks` |
-| Utilization after routing | plan plus tolerance and 15% growth | tile 56.6%, memory band 64.0%, feeder band 65.2% | `make own-checks` |
+| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.62% and top 2.55% | `make own-checks` |
+| Utilization after routing | plan plus tolerance and 15% growth | tile 57.0%, memory band 64.0%, feeder band 64.9% | `make own-checks` |
 | Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS | sign-off |
 
 Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2097.90 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
-The open items stand in `signoff/pending` with their figures.
+`signoff/pending` is empty. The port registers, open after three attempts in the closure pass, pass since the tile's
+clock tree got a root buffer at its `clk` port and its repair stage got delay stages and a port-branch trim on the
+extracted tile (runs/2026-12-24-port-registers). Weaknesses that stay listed:
 
-- The tile's port registers spread 59 ps from the tile mean in the flat check against 50. Three attempts in the
-  tile's tree and repair stages brought the tile's own figure to 45 ps. Sign-off's extraction of the tile reads
-  50 ps, and the rest comes from the flat context. The early groups already have their smallest leaf driver, so
-  the next step is a delay stage in front of them.
-- The margin stage buffers the drivers within 3% of their load limit on the flow's extraction, which read up to about
-  2% lower than sign-off's on one build (u_record0's A_DOUT[37] at 63.27 fF against 64, now 60.82 fF). A larger gap
-  would pass the stage and fail sign-off.
+- The SRAM leads span 0.251 to 0.337 ns; `u_gain3` is 1 ps inside the lower bound. The margin stage's own figure for
+  that lead was 0.310 ns, so its figures can be off by about 60 ps.
+- The margin stage buffers drivers within 7% of their load limit on the flow's extraction, the largest gap to
+  sign-off's seen on one build (6.3% over 984 nets). A larger gap on another build would pass the stage and fail
+  sign-off, as 3% did on the build of 4f16c2d.
+- The tile's `g_lane[2].u_lane.gain_reg[3]` drives 211 fF at a slow-corner slew of 1.32 ns through two
+  `sg13g2_buf_1`. It passes the electrical check and leaves +0.951 ns of setup.
 
 ## RTL freeze
 
