@@ -37,6 +37,7 @@ top sign-off, first build (failed)           17 min
 top margin stage, final and GDS again       5 min
 top sign-off (``-j 8 --record``)            17 min
 ``make signoff``                            13 min
+top sign-off again, record compared         20 min
 tile sign-off again, 4 cores, beside it     13 min
 ==========================================  ========
 
@@ -133,8 +134,8 @@ The tile
 
 ``make signoff`` judged that report again (its rules found the report newer than its inputs),
 so the tile's verdict there is the same run's. A second tile run without ``--record``, which
-compares the record, passed 29 checks (section on the verdicts). The top was not run a second
-time without ``--record``.
+compares the record, passed 29 checks (section on the verdicts), and so did a second run of the
+top (31 checks).
 
 The delayed port registers capture the feed inputs later, so the first repair put in 268 hold
 buffers (5 in the closure pass) and the second one more: 915 hold cells, 4.62% of the tile's cell
@@ -179,7 +180,9 @@ level           ``signoff run`` (1.6d)
 clutter_tile    SIGNOFF PASS, 28 checks (``--record``), build of 4f16c2d
                 and SIGNOFF PASS, 29 checks, record compared
                 (``build/signoff_tile_check``, run beside ``make signoff``)
-clutter_gen     SIGNOFF PASS, 30 checks (``--record``), build of f5ac62c
+clutter_gen     SIGNOFF PASS, 30 checks (``--record``), build of f5ac62c,
+                and SIGNOFF PASS, 31 checks, record compared
+                (``build/signoff_top_check``, run after ``make signoff``)
 ==============  ============================================================
 
 ::

@@ -11,7 +11,7 @@ holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a t
 The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
 port-register pass of 2026-12-24 (runs/2026-12-24-port-registers): the tile built at commit 4f16c2d and the top
 rebuilt on its views, with its last stages rerun at f5ac62c. Both levels pass their full sign-off runs (SIGNOFF PASS,
-tile 28 and top 30 checks, each with `--record`), and `make signoff` passes all 12 of its steps. Nothing is left in
+tile 28 and top 30 checks, each with `--record`, and 29 and 31 in a second run that compares the record), and `make signoff` passes all 12 of its steps. Nothing is left in
 `signoff/pending`.
 
 ## Targets and results
