@@ -47,4 +47,12 @@ export TILE_RING_CHAIN = 4
 export TILE_MIN_ROUTING_LAYER = Metal2
 export TILE_MAX_ROUTING_LAYER = Metal4
 export TILE_PLACE_DENSITY = 0.62
+# sg13g2_buf_1 is kept out of setup and electrical repair, as at the top:
+# two of them strung on the merged gain register's net of the build of
+# 4f16c2d drove 63 and 48 fF at 0.40 and 0.31 ns slew on the tile's worst
+# setup path. Hold repair and the clock tree's delay stages may still use it.
+export TILE_REPAIR_DONT_USE = sg13g2_buf_1
+# Electrical repair on estimated wires aims 20% inside the SDC's transition
+# limits, as at the top, since the extracted wires read heavier.
+export TILE_SLEW_MARGIN = 20
 export TILE_TIMING_CORNER = slow

@@ -57,6 +57,11 @@ module lane
   // S2: own copy of the gain
   // The gain arrives one stage early and each lane keeps its own copy,
   // because a single register cannot drive all the multipliers in time.
+  // Synthesis merges equal registers, and without keep it left one copy in
+  // lane 2 for all four lanes: 211 fF at a 1.32 ns slew at the slow corner,
+  // at the start of the tile's worst setup path (sign-off of the tile built
+  // at commit 4f16c2d, setup report at slow).
+  (* keep *)
   always_ff @(posedge clk) begin
     gain_reg <= gain;
   end

@@ -14,30 +14,9 @@ set max_port_offset 0.05
 set sram_lead 0.3
 set sram_lead_tolerance 0.05
 
-# Early and late arrival in ns of the rising clock edge at a pin, the late
-# path, and whether the pin sees the clock as ideal. A latency set on a pin
-# makes it ideal there, and the checks then use that latency instead.
-proc arrival {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)} [$path tag] -> name kind] || $name ne $clock} {
-      error "no $clock edge at [get_full_name $pin]"
-    }
-    lappend found [expr {[$path arrival] * 1e9}]
-  }
-  lappend found $path [expr {$kind eq "ideal"}]
-  return $found
-}
-
-proc middle {early late} {
-  expr {($early + $late) / 2.0}
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+# arrival, middle and mean are shared with the top's margin stage, which
+# sets the SRAM clock leads by the same figures.
+source [file join [file dirname [info script]] sink_arrivals.tcl]
 
 proc check {passed text} {
   global failures

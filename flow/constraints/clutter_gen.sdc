@@ -46,6 +46,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Transition limits
+# Data: 1.0 ns, about an eighth of the 8.51 ns period and well inside the
+# cells' characterised 2.5 ns, so that no input spends long enough in its
+# switching region to turn delays and power into table extrapolations; the
+# builds of 4f16c2d and f5ac62c had data pins at up to 1.54 ns (tile) and
+# 1.99 ns (top) at slow. Clock: 0.4 ns, under 5% of the period, against a
+# worst clock pin of 0.33 ns at slow on those builds (the ring_clk port
+# net). The sinks are also held to the specification's 150 ps at typical by
+# sign-off, and the SRAM pins' own 0.595 ns stands where it is tighter.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.4 [all_clocks]
+
 # port budgets from the mean register arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -6,6 +6,9 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
 
 # Global placement
+# Its timing-driven repair and the repair below leave out
+# TILE_REPAIR_DONT_USE.
+set_dont_use [get_lib_cells [lmap cell $::env(TILE_REPAIR_DONT_USE) {string cat */ $cell}]]
 global_placement -density $::env(TILE_PLACE_DENSITY) -timing_driven
 
 # Scan chains
@@ -21,7 +24,8 @@ foreach port_name {scan_en scan_mode} {
 
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(TILE_SLEW_MARGIN)
+unset_dont_use [get_lib_cells [lmap cell $::env(TILE_REPAIR_DONT_USE) {string cat */ $cell}]]
 
 # Detailed placement
 detailed_placement

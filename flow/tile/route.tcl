@@ -29,9 +29,11 @@ report_slack "Global route"
 
 # Repair at global route
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+set_dont_use [get_lib_cells [lmap cell $::env(TILE_REPAIR_DONT_USE) {string cat */ $cell}]]
+repair_design -slew_margin $::env(TILE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells [lmap cell $::env(TILE_REPAIR_DONT_USE) {string cat */ $cell}]]
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent $::env(TILE_HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement

@@ -31,7 +31,13 @@ export TOP_SRAM_LEAD = 0.3
 export TOP_CLOCK_LAYERS = Metal4-Metal5
 
 # timing repair
-export TOP_SETUP_MARGIN = 0.05
+# The top's worst setup paths run through the gain pass's products, 30 and
+# more cells deep and mostly of drive 1, some behind two fanout buffers of
+# drive 2 and 4 (0.64 ns on u_gain_pass.inner[1]); on the build of f5ac62c
+# repair at 0.05 ns left -0.07 ns after the tree and the routed top reached
+# only +0.087 ns at sign-off, half the 0.17 ns that a rebuild may move. The
+# margins ask repair for that much more on every such path.
+export TOP_SETUP_MARGIN = 0.15
 export TOP_HOLD_MARGIN = 0.03
 export TOP_HOLD_BUFFER_PERCENT = 8
 export TOP_SLEW_MARGIN = 20
@@ -42,7 +48,10 @@ export TOP_CAP_MARGIN = 20
 # creates are timed without wires until the next extraction, and a trial
 # round on the first routed top lost 0.33 ns of setup and 0.03 ns of hold on
 # them. The margins cover part of that, so later rounds have less to redo.
-export TOP_ECO_SETUP_MARGIN = 0.15
+# The round repaired to +0.170 ns on estimates and read +0.070 ns once
+# extracted on the build of f5ac62c, so it aims 0.13 ns above the 0.17 ns
+# wanted at sign-off.
+export TOP_ECO_SETUP_MARGIN = 0.3
 export TOP_ECO_HOLD_MARGIN = 0.08
 # One round is run. It leaves one input path at -0.126 ns after extraction,
 # which it had repaired to +0.045 ns on estimates, and a second round again
@@ -98,17 +107,25 @@ TOP_FIX_SETTINGS = $(foreach name,FIX_SLEW FIX_BUFFER FIX_ELECTRICAL_ROUNDS FIX_
 	ECO_ANTENNA_ROUNDS ANTENNA_BUFFER LATE_CAPTURE_CELLS LATE_CAPTURE_TARGET LATE_CAPTURE_DEPTH LATE_CAPTURE_HOLD \
 	LATE_CAPTURE_LAG SETUP_MARGIN REPAIR_DONT_USE MAX_FANOUT FANOUT_BUFFER DIODE_CELL,"$(name)=$(TOP_$(name))")
 
-# drivers near their load limit
-# Sign-off's extraction reads some nets above the fix stage's: u_record0's
-# A_DOUT[42] came out at 64.22 fF against 64 with no margin. On the build
-# of 4f16c2d, over the 984 nets of more than 0.1 pF, sign-off read up to
-# 6.3% more than the fix stage's extraction at slow (median 0.0%), and
-# u_gain_pass.gain_value[10] reached 302.8 fF against 300 with a margin of
-# 3%, so the margin covers the largest gap seen.
-export TOP_LOAD_MARGIN = 7
+# SRAM clock leads and drivers near their load limit
+# Each round judges the extraction of its own input database, which is
+# sign-off's to the last digit: on the build of f5ac62c, over the 985 nets
+# of more than 0.1 pF, the flow's extraction of 5_margin.odb and sign-off's
+# of the final database had the same capacitance on every net, while the fix
+# stage's extraction, taken before the margin stage rerouted, read from 27%
+# over to 16% under sign-off's. The load margin of 1% covers the rounding of
+# the figures and nothing else; 7% had been set from that gap.
+# The leads are read flat, as the clock sinks check reads them, and held to
+# 15 ps, half the 30 ps that the build aims at inside the plan's 50 ps.
+export TOP_LOAD_MARGIN = 1
+export TOP_MARGIN_SRAM_LEAD_TOLERANCE = 0.015
+TOP_MARGIN_ROUNDS = 4
 TOP_MARGIN_SETTINGS = $(foreach name,LOAD_MARGIN FIX_BUFFER CORNER_CAP_SCALE DONT_USE MAX_ROUTING_LAYER CLOCK_LAYERS \
 	ADJUST_METAL2 ADJUST_METAL3 ADJUST_METAL4 ADJUST_METAL5 FILL_CELLS ROUTE_THREADS ECO_ANTENNA_ROUNDS DIODE_CELL \
-	ANTENNA_MARGIN ANTENNA_BUFFER SRAM_LEAD SRAM_LEAD_TOLERANCE CLOCK_TRIM_CELLS CLOCK_TAP_SIZES,"$(name)=$(TOP_$(name))")
+	ANTENNA_MARGIN ANTENNA_BUFFER SRAM_LEAD MARGIN_SRAM_LEAD_TOLERANCE CLOCK_TRIM_CELLS CLOCK_TAP_SIZES,"$(name)=$(TOP_$(name))") \
+	MARGIN_ROUNDS=$(TOP_MARGIN_ROUNDS)
+TOP_FLAT_TILE_NETLIST = $(abspath $(FLAT_TILE_NETLIST))
+TOP_FLAT_TILE_SPEF_SLOW = $(abspath $(FLAT_TILE_SPEF_SLOW))
 
 .PHONY: top-cts top-route top-eco top-fix top-margin top-final top-gds
 
@@ -138,8 +155,9 @@ $(TOP_KEYS)/fix.key: $(TOP_KEYS)/eco.key $(TOP_SDC) flow/top/load.tcl flow/top/w
 	$(call top_key,$(TOP_FIX_SETTINGS),$(TOP_TILE_CLOCK))
 
 $(TOP_KEYS)/margin.key: $(TOP_KEYS)/fix.key $(TOP_SDC) flow/top/load.tcl flow/top/reroute.tcl flow/top/arrivals.tcl \
-		flow/top/clock_trim.tcl flow/top/margin.tcl top-always
-	$(call top_key,$(TOP_MARGIN_SETTINGS),$(TOP_TILE_CLOCK))
+		flow/top/clock_trim.tcl flow/top/extract.tcl flow/top/margin.tcl flow/top/sram_leads.tcl \
+		flow/checks/flat_timing.tcl flow/checks/sink_arrivals.tcl top-always
+	$(call top_key,$(TOP_MARGIN_SETTINGS),$(TOP_FLAT_TILE_NETLIST) $(TOP_FLAT_TILE_SPEF_SLOW))
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/margin.key $(TOP_SDC) flow/top/load.tcl flow/top/extract.tcl flow/top/finish.tcl \
 		flow/checks/clock_report.tcl top-always
@@ -200,14 +218,26 @@ $(TOP_BUILD)/5_fix.odb: $(TOP_KEYS)/fix.key | $(TOP_BUILD)/5_eco.odb
 		$(TOP_OPENROAD) flow/top/fix.tcl 2>&1 | tee $(TOP_LOGS)/5_fix.log
 	mv $(TOP_BUILD)/5_fix_partial.odb $@
 
-# buffers on drivers near their load limit, on the routed database
+# SRAM clock leads and drivers near their load limit, on the routed database
+# Rounds run until one finds nothing to change. The fix stage's extraction
+# of 5_fix_partial.odb is that of 5_fix.odb, which is its copy. A stage that
+# is still changing after TOP_MARGIN_ROUNDS keeps its last database, says so
+# in its log, and is judged by the flat clock check and sign-off.
 $(TOP_BUILD)/5_margin.odb: $(TOP_KEYS)/margin.key | $(TOP_BUILD)/5_fix.odb
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	rm -f $@ $(TOP_BUILD)/5_margin_partial*
-	time TOP_MARGIN_INPUT=$(TOP_BUILD)/5_fix.odb TOP_MARGIN_SPEF=$(TOP_BUILD)/5_fix_partial.spef \
-		TOP_MARGIN_OUTPUT=$(abspath $(TOP_BUILD))/5_margin_partial TOP_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
-		$(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/margin.tcl 2>&1 | tee $(TOP_LOGS)/5_margin.log
-	mv $(TOP_BUILD)/5_margin_partial.odb $@
+	rm -f $@ $(TOP_BUILD)/5_margin_*
+	input=$(abspath $(TOP_BUILD))/5_fix; spef=$(abspath $(TOP_BUILD))/5_fix_partial; \
+	for round in $$(seq 1 $(TOP_MARGIN_ROUNDS)); do \
+		output=$(abspath $(TOP_BUILD))/5_margin_$$round; \
+		time TOP_MARGIN_INPUT=$$input TOP_MARGIN_SPEF=$$spef TOP_MARGIN_OUTPUT=$$output TOP_MARGIN_ROUND=$$round \
+			TOP_SRAM_LEAD_TOLERANCE=$(TOP_MARGIN_SRAM_LEAD_TOLERANCE) TOP_FLAT_TILE_NETLIST=$(TOP_FLAT_TILE_NETLIST) \
+			TOP_FLAT_TILE_SPEF_SLOW=$(TOP_FLAT_TILE_SPEF_SLOW) $(TOP_BACKEND_ENV) \
+			$(TOP_OPENROAD) flow/top/margin.tcl 2>&1 | tee $(TOP_LOGS)/5_margin_$$round.log || exit 1; \
+		input=$$output; spef=$$output; \
+		if grep -q "^MARGIN closed" $(TOP_LOGS)/5_margin_$$round.log; then break; fi; \
+	done; \
+	grep -q "^MARGIN closed" $(TOP_LOGS)/5_margin_$$round.log || echo "margin stage still changing after $$round rounds"; \
+	cp $$input.odb $@
 
 # final database, netlist, parasitics, grid and timing reports
 # The clock report is printed here and judged by the flat clock check, so a

@@ -52,5 +52,5 @@ proc trim_sram {sram target} {
     }
   }
   trim_chain $lags $target [list $pin] $::env(TOP_CLOCK_TRIM_CELLS)
-  trim_chain $taps $target [list $pin] $::env(TOP_CLOCK_TAP_SIZES)
+  return [trim_chain $taps $target [list $pin] $::env(TOP_CLOCK_TAP_SIZES)]
 }

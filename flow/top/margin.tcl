@@ -1,6 +1,15 @@
-# clutter_gen loads near their limit, on the routed database
+# clutter_gen SRAM clock leads and loads near their limit, one round
+#
+# Each round reads a routed database with the extraction of that very
+# database, so that it judges what sign-off will read: on the build of
+# f5ac62c the flow's extraction of 5_margin.odb and sign-off's of the final
+# database agreed on every one of 985 nets over 0.1 pF to the last digit,
+# while the fix stage's extraction, taken before this stage rerouted, was
+# 27% over to 16% under on some of them. A round that changes something
+# reroutes and extracts again, and the next round judges that; the stage
+# ends with a round that finds nothing to change.
 
-set design $::env(TOP_MARGIN_INPUT)
+set design $::env(TOP_MARGIN_INPUT).odb
 set ::clock_tree_built 1
 source $::env(TOP_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
@@ -11,87 +20,101 @@ set_global_routing_layer_adjustment Metal2 $::env(TOP_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(TOP_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(TOP_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(TOP_ADJUST_METAL5)
+source $::env(TOP_SCRIPTS)/extract.tcl
 source $::env(TOP_SCRIPTS)/reroute.tcl
+source $::env(TOP_SCRIPTS)/arrivals.tcl
+source $::env(TOP_SCRIPTS)/clock_trim.tcl
+set input $::env(TOP_MARGIN_SPEF)
 set output $::env(TOP_MARGIN_OUTPUT)
+set round $::env(TOP_MARGIN_ROUND)
 
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
+    error "margin.tcl: net [$net getName] shares its name with a cell, and the extraction of $input can't tell them apart"
   }
 }
-
-# SRAM clock pins still early
-# The fix stage only resizes the delay chain of an SRAM clock pin, and
-# u_gain3's chain was at its slowest size with the pin 0.05 ns early against
-# the register mean of both levels. A pin still more than
-# TOP_SRAM_LEAD_TOLERANCE early gets one more buffer in front of it, which
-# the trim then sizes.
-source $::env(TOP_SCRIPTS)/arrivals.tcl
-source $::env(TOP_SCRIPTS)/clock_trim.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(TOP_MARGIN_SPEF)]_$corner.spef
+  read_spef -corner $corner ${input}_$corner.spef
 }
 read_sdc $::env(TOP_SDC)
-set register_pins {}
-foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
-  if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} {
-    lappend register_pins $pin
-  }
-}
-set file [open $::env(TOP_TILE_CLOCK)]
-set tile_clock [dict create {*}[regsub -all -line {^#.*$} [read $file] {}]]
-close $file
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "clutter_tile"} {
-    lappend tile_pins [get_pins [$inst getName]/clk]
-  }
-}
-set count [llength $register_pins]
-set sum [expr {[mean_arrival $register_pins slow] * $count}]
-foreach pin $tile_pins {
-  set sum [expr {$sum + [dict get $tile_clock registers] * ([arrival $pin slow 0] + [dict get $tile_clock mean])}]
-  incr count [dict get $tile_clock registers]
-}
-set register_mean [expr {$sum / $count}]
 set before [snapshot]
+set changed 0
+
+# SRAM clock leads
+# The leads are read flat, by the clock sinks check's own procedures, from
+# this database's netlist and slow extraction with the routed tile in each
+# tile instance. The stage's own figure came from the tile view's register
+# mean, taken with an ideal edge at the tile's clk port, and from nets that
+# this stage had just added and not yet extracted: on the build of f5ac62c it
+# put u_gain3's lead at 0.310 ns where the flat check read 0.251. A pin
+# further than TOP_SRAM_LEAD_TOLERANCE from TOP_SRAM_LEAD is moved by its
+# flat miss, on this session's own arrival at the pin.
+write_verilog ${output}_flat.v
+set leads_file ${output}_leads.txt
+set command [list sta -no_init -no_splash -threads 4 -exit $::env(TOP_SCRIPTS)/sram_leads.tcl]
+if {[catch {exec env FLAT_TOP_NETLIST=${output}_flat.v FLAT_TOP_SPEF_SLOW=${input}_slow.spef \
+    FLAT_TILE_NETLIST=$::env(TOP_FLAT_TILE_NETLIST) FLAT_TILE_SPEF_SLOW=$::env(TOP_FLAT_TILE_SPEF_SLOW) \
+    FLAT_SDC=$::env(TOP_SDC) FLAT_THREADS=4 SRAM_LEADS_OUT=$leads_file {*}$command 2>@1} log]} {
+  puts $log
+  error "margin.tcl: the flat lead session failed"
+}
+set file [open $leads_file]
+set lines [split [string trim [read $file]] \n]
+close $file
+if {![regexp {^registers (\d+) mean ([0-9.]+)$} [lindex $lines 0] -> register_count register_mean]} {
+  error "margin.tcl: no register mean in $leads_file"
+}
 set early 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "clutter_tile"} {
-    continue
+puts [format "Round %d: register mean %.3f ns over %d registers of both levels, flat at slow" $round $register_mean $register_count]
+puts "  SRAM                       flat arrival  flat lead  stage arrival  difference"
+set off {}
+foreach line [lrange $lines 1 end] {
+  if {![regexp {^sram (\S+) ([0-9.]+) (-?[0-9.]+)$} $line -> name flat_arrival lead]} {
+    error "margin.tcl: unread line in $leads_file: $line"
   }
-  set pin [get_pins [$inst getName]/A_CLK]
-  set lead [expr {$register_mean - [arrival $pin slow]}]
-  if {$lead - $::env(TOP_SRAM_LEAD) <= $::env(TOP_SRAM_LEAD_TOLERANCE)} {
-    continue
+  set pin [get_pins $name/A_CLK]
+  set stage_arrival [arrival $pin slow]
+  puts [format "  %-26s %12.3f %10.3f %14.3f %+11.3f" $name $flat_arrival $lead $stage_arrival \
+    [expr {$stage_arrival - $flat_arrival}]]
+  if {abs($lead - $::env(TOP_SRAM_LEAD)) > $::env(TOP_SRAM_LEAD_TOLERANCE)} {
+    lappend off [list $name [expr {$stage_arrival + $lead - $::env(TOP_SRAM_LEAD)}]]
   }
-  if {!$early} {
+}
+foreach entry $off {
+  lassign $entry name target
+  set inst [$block findInst $name]
+  if {!$changed} {
     remove_fillers
   }
-  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
-  insert_buffer -buffer_cell [lindex $::env(TOP_CLOCK_TRIM_CELLS) end] -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -buffer_name clock_lag_margin_$early -net_name clock_lag_margin_net_$early \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  trim_sram $inst [expr {$register_mean - $::env(TOP_SRAM_LEAD)}]
-  puts [format "%s: lead %.3f ns, %.3f with one more buffer" [$inst getName] $lead \
-    [expr {$register_mean - [arrival $pin slow]}]]
-  incr early
+  incr changed
+  set pin [get_pins $name/A_CLK]
+  set was [arrival $pin slow]
+  set miss [trim_sram $inst $target]
+  # A chain at its slowest that still leaves the pin early gets one more
+  # buffer in front of the pin, which the trim then sizes.
+  if {$miss < -$::env(TOP_SRAM_LEAD_TOLERANCE)} {
+    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $::env(TOP_CLOCK_TRIM_CELLS) end] -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -buffer_name clock_lag_margin_${round}_$early -net_name clock_lag_margin_net_${round}_$early \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr early
+    set miss [trim_sram $inst $target]
+  }
+  puts [format "%s: arrival %.3f ns moved to %.3f for %.3f" $name $was [arrival $pin slow] $target]
 }
-puts [format "SRAM clock pins given one more buffer: %d, register mean %.3f ns on both levels" $early $register_mean]
+puts "SRAM clock pins trimmed: [llength $off], given one more buffer: $early"
 
-# Extraction with a load margin
-# The fix stage's extraction put u_record0's A_DOUT[42] at its limit of
-# 64 fF, and the final extraction at 64.22 fF; on a later build sign-off
-# read up to 6.3% more than the fix stage on nets over 0.1 pF. Its slow
-# corner is read with TOP_LOAD_MARGIN percent more capacitance, so that
-# every driver within that margin of its limit shows as a violator. Extracting here instead left
-# wires that the router could not read again (DRT-1010).
-set file [open $::env(TOP_MARGIN_SPEF)]
+# Loads
+# Extracted so, the slow corner is read with TOP_LOAD_MARGIN percent more
+# capacitance, so that every driver within that margin of its limit shows as
+# a violator. The margin covers only the rounding of the extraction's
+# figures, since they are sign-off's own.
+set file [open ${input}_slow.spef]
 set text [read $file]
 close $file
 set scale [expr {[dict get $::env(TOP_CORNER_CAP_SCALE) slow] * (1.0 + $::env(TOP_LOAD_MARGIN) / 100.0)}]
 if {![regsub -line {^\*C_UNIT\s+([0-9.]+)\s+(\w+)$} $text "*C_UNIT $scale \\2" text]} {
-  error "margin.tcl: no C_UNIT line in $::env(TOP_MARGIN_SPEF)"
+  error "margin.tcl: no C_UNIT line in ${input}_slow.spef"
 }
 set file [open ${output}_margin.spef w]
 puts -nonewline $file $text
@@ -112,22 +135,32 @@ foreach line [split $violators \n] {
   }
 }
 puts "Drivers within $::env(TOP_LOAD_MARGIN)% of their load limit: [llength $drivers]"
-if {[llength $drivers] || $early} {
-  if {!$early} {
-    remove_fillers
-  }
-  set count 0
-  foreach pin_name $drivers {
-    set pin [get_pins $pin_name]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(TOP_FIX_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
-      -buffer_name margin_buffer_$count -net_name margin_net_$count \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "Load buffer on $pin_name"
-    incr count
-  }
+if {[llength $drivers] && !$changed} {
+  remove_fillers
+}
+set count 0
+foreach pin_name $drivers {
+  set pin [get_pins $pin_name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(TOP_FIX_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+    -buffer_name margin_buffer_${round}_$count -net_name margin_net_${round}_$count \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "Load buffer on $pin_name"
+  incr count
+}
+incr changed $count
+
+if {$changed} {
   legalize_changed $before
   destroy_changed $before
-  route_changed margin
+  route_changed margin_$round
+  write_db $output.odb
+  extract_corners $output
+  puts "MARGIN round $round: $changed changes, rerouted and extracted"
+} else {
+  write_db $output.odb
+  foreach corner {slow fast} {
+    file copy -force ${input}_$corner.spef ${output}_$corner.spef
+  }
+  puts "MARGIN closed in round $round"
 }
-write_db $output.odb
