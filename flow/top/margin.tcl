@@ -38,7 +38,6 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(TOP_SDC)
 set before [snapshot]
-set changed 0
 
 # SRAM clock leads
 # The leads are read flat, by the clock sinks check's own procedures, from
@@ -80,29 +79,88 @@ foreach line [lrange $lines 1 end] {
     lappend off [list $name [expr {$stage_arrival + $lead - $::env(TOP_SRAM_LEAD)}]]
   }
 }
+# Masters of a chain's cells, to put them back
+proc chain_masters {inst} {
+  lmap cell [chain_of [$inst findITerm A_CLK]] {list [$cell getName] [[$cell getMaster] getName]}
+}
+proc restore_masters {masters} {
+  foreach entry $masters {
+    lassign $entry name master
+    replace_cell [get_cells $name] $master
+  }
+}
+# The buffer that insert_buffer put in front of an SRAM pin is taken out
+# again, and the pin goes back on its net.
+proc remove_lag_buffer {buffer sram} {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set clock_pin [$sram findITerm A_CLK]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set removed_fillers 0
+set buffered 0
 foreach entry $off {
   lassign $entry name target
   set inst [$block findInst $name]
-  if {!$changed} {
+  if {!$removed_fillers} {
     remove_fillers
+    set removed_fillers 1
   }
-  incr changed
   set pin [get_pins $name/A_CLK]
   set was [arrival $pin slow]
   set miss [trim_sram $inst $target]
   # A chain at its slowest that still leaves the pin early gets one more
-  # buffer in front of the pin, which the trim then sizes.
+  # buffer in front of the pin, which the trim then sizes. The buffer stays
+  # only if the pin then comes out nearer its target.
   if {$miss < -$::env(TOP_SRAM_LEAD_TOLERANCE)} {
+    set masters [chain_masters $inst]
     lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+    set buffer_name clock_lag_margin_${round}_$buffered
     insert_buffer -buffer_cell [lindex $::env(TOP_CLOCK_TRIM_CELLS) end] -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins $pin -buffer_name clock_lag_margin_${round}_$early -net_name clock_lag_margin_net_${round}_$early \
+      -load_pins $pin -buffer_name $buffer_name -net_name clock_lag_margin_net_${round}_$buffered \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr early
-    set miss [trim_sram $inst $target]
+    set with_buffer [trim_sram $inst $target]
+    if {abs($with_buffer) < abs($miss) - 0.002} {
+      incr buffered
+      set miss $with_buffer
+    } else {
+      remove_lag_buffer [$block findInst $buffer_name] $inst
+      restore_masters $masters
+      puts [format "%s: one more buffer left it %.3f ns off its target, against %.3f without" $name $with_buffer $miss]
+    }
+  }
+  # A pin still late behind a buffer of an earlier round loses that buffer
+  # if it then comes out nearer its target.
+  set driver [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+  if {$miss > $::env(TOP_SRAM_LEAD_TOLERANCE) && [string match clock_lag_margin_* [$driver getName]]} {
+    set masters [chain_masters $inst]
+    set master [[$driver getMaster] getName]
+    set location [$driver getLocation]
+    set orient [$driver getOrient]
+    set buffer_name [$driver getName]
+    set net_name [[[$driver findITerm X] getNet] getName]
+    remove_lag_buffer $driver $inst
+    set without [trim_sram $inst $target]
+    if {abs($without) < abs($miss) - 0.002} {
+      puts [format "%s: %s taken out, %.3f ns off its target against %.3f with it" $name $buffer_name $without $miss]
+    } else {
+      restore_masters [lrange $masters 1 end]
+      insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -buffer_name $buffer_name -net_name $net_name \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      set again [$block findInst $buffer_name]
+      $again setOrient $orient
+      $again setLocation {*}$location
+      $again setPlacementStatus PLACED
+    }
   }
   puts [format "%s: arrival %.3f ns moved to %.3f for %.3f" $name $was [arrival $pin slow] $target]
 }
-puts "SRAM clock pins trimmed: [llength $off], given one more buffer: $early"
+puts "SRAM clock pins off by more than $::env(TOP_SRAM_LEAD_TOLERANCE) ns: [llength $off], given one more buffer: $buffered"
 
 # Loads
 # Extracted so, the slow corner is read with TOP_LOAD_MARGIN percent more
@@ -135,8 +193,9 @@ foreach line [split $violators \n] {
   }
 }
 puts "Drivers within $::env(TOP_LOAD_MARGIN)% of their load limit: [llength $drivers]"
-if {[llength $drivers] && !$changed} {
+if {[llength $drivers] && !$removed_fillers} {
   remove_fillers
+  set removed_fillers 1
 }
 set count 0
 foreach pin_name $drivers {
@@ -148,16 +207,22 @@ foreach pin_name $drivers {
   puts "Load buffer on $pin_name"
   incr count
 }
-incr changed $count
 
+# A round changes something when a cell was added, resized or moved; a trim
+# that found nothing better leaves the chain as it was.
+set changed [expr {[snapshot] ne $before}]
 if {$changed} {
   legalize_changed $before
   destroy_changed $before
   route_changed margin_$round
   write_db $output.odb
   extract_corners $output
-  puts "MARGIN round $round: $changed changes, rerouted and extracted"
+  puts "MARGIN round $round: cells changed, rerouted and extracted"
 } else {
+  if {$removed_fillers} {
+    filler_placement $::env(TOP_FILL_CELLS)
+    global_connect
+  }
   write_db $output.odb
   foreach corner {slow fast} {
     file copy -force ${input}_$corner.spef ${output}_$corner.spef
