@@ -148,10 +148,13 @@ repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MA
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-global_route -start_incremental
+# The repaired nets are routed again from scratch. With the SDC's
+# transition limits the repair added 675 to 867 buffers here, and the
+# incremental router's maze routing of them had not ended after 40 minutes
+# (commit 544ef6b); a full global route of the top takes about a minute.
 split_fanout $::env(TOP_MAX_FANOUT) route
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_repaired.rpt
+global_route -congestion_iterations 100 -congestion_report_file $::env(TOP_REPORTS)/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "Slack after repair at global route"
 
