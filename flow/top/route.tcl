@@ -152,9 +152,24 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::
 # transition limits the repair added 675 to 867 buffers here, and the
 # incremental router's maze routing of them had not ended after 40 minutes
 # (commit 544ef6b); a full global route of the top takes about a minute.
+# That route left 16 gcells one track over at the east end of the west
+# record SRAMs (commit 3923956), which the detailed router can take up, so
+# a few such gcells are let through to it and more stop the stage.
 split_fanout $::env(TOP_MAX_FANOUT) route
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $::env(TOP_REPORTS)/congestion_repaired.rpt
+set report $::env(TOP_REPORTS)/congestion_repaired.rpt
+file delete -force $report
+global_route -congestion_iterations 100 -congestion_report_file $report -allow_congestion
+set overflowed 0
+if {[file exists $report]} {
+  set file [open $report]
+  set overflowed [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "Gcells over capacity after repair: $overflowed, at most $::env(TOP_ROUTE_MAX_OVERFLOW)"
+if {$overflowed > $::env(TOP_ROUTE_MAX_OVERFLOW)} {
+  error "route.tcl: $overflowed gcells over capacity after repair at global route"
+}
 estimate_parasitics -global_routing
 report_slack "Slack after repair at global route"
 
@@ -167,7 +182,7 @@ global_route -start_incremental
 if {[split_fanout $::env(TOP_MAX_FANOUT) diode]} {
   detailed_placement
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement
 check_antennas -report_file $::env(TOP_REPORTS)/antennas_grt.rpt
 
