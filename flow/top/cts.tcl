@@ -547,7 +547,13 @@ report_slack "Slack after the tree, before repair"
 # Repair
 set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design
+# Setup is repaired with the test pins low, as in the repair rounds: with
+# them free, the scan enable's paths into every scan flop, which shift times
+# at 40 ns, were the worst left after repair here (u_top_ring's SCE pins on
+# the build of commit 3923956), and repair spent its moves on them.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 split_fanout $::env(TOP_MAX_FANOUT) repair

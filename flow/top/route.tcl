@@ -145,7 +145,13 @@ report_slack "Slack at global route"
 # load are repaired with a margin.
 set_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+# Setup is repaired with the test pins low, as in the repair rounds: with
+# them free, the scan enable's paths into every scan flop, which shift times
+# at 40 ns, were the worst left after repair here (u_top_ring's SCE pins on
+# the build of commit 3923956), and repair spent its moves on them.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $::env(TOP_REPAIR_DONT_USE)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 # The repaired nets are routed again from scratch. With the SDC's
@@ -197,8 +203,13 @@ write_guides $::env(TOP_ROUTE_GUIDES)
 write_db $::env(TOP_GRT_ODB)
 
 # Gate for detailed routing
-# Global routing stops on any overflow, so only timing is left to judge.
+# Only timing is left to judge. Setup is judged with the test pins low, as
+# in func: the flow's own mode also times every scan enable pin at the func
+# period, and those paths, which shift times at 40 ns, were the worst at
+# -0.277 ns after repair on the build of commit 3923956.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
 if {$worst_setup < $::env(TOP_ROUTE_MIN_SETUP) || $worst_hold < $::env(TOP_ROUTE_MIN_HOLD)} {
   error [format "route.tcl: setup %.3f ns and hold %.3f ns at global route, not ready for detailed routing" $worst_setup $worst_hold]

@@ -51,7 +51,11 @@ export TOP_SRAM_STRAP_OFFSET = 5.0
 # placement and global routing
 export TOP_MAX_ROUTING_LAYER = Metal5
 export TOP_ADJUST_METAL2 = 0.65
-export TOP_ADJUST_METAL3 = 0.5
+# Metal3 was 0.5 until the SDC's transition limits brought 700 to 900 more
+# repair buffers, after which the global route left 16 gcells one
+# horizontal track over at the east end of the west record SRAMs, with
+# Metal3 at 41% of its derated capacity overall (commit 3923956).
+export TOP_ADJUST_METAL3 = 0.4
 export TOP_ADJUST_METAL4 = 0.15
 export TOP_ADJUST_METAL5 = 0.15
 export TOP_PLACE_DENSITY = 0.6
