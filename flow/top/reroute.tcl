@@ -151,3 +151,64 @@ proc route_changed {tag} {
   set_thread_count 4
   check_antennas -report_file $reports/antennas_$tag.rpt
 }
+
+# Pins without access
+# A buffer that the antenna pass puts beside a pin can land where the router
+# finds no access point for its input (DRT-0073 on a buffer in u_rxpattern in
+# the rebuild of 2026-12-24, and on two in u_feeder2 in the repair round of
+# commit 737b439), which stopped the stage. Such a buffer takes the
+# next size of TOP_FIX_ACCESS_SIZES, whose pins lie elsewhere in the cell, and
+# any other cell is shifted by its width, before the route is run again.
+rename route_changed route_changed_once
+proc route_changed {tag} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_changed_once $tag} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set stuck {}
+    foreach {line name} [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $log] {
+      lappend stuck $name
+    }
+    if {![llength $stuck]} {
+      error $message
+    }
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach name [lsort -unique $stuck] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set sizes [lsearch -all -inline -not -exact $::env(TOP_FIX_ACCESS_SIZES) $master]
+      if {[string match sg13g2_buf_* $master] && [llength $sizes] >= $attempt} {
+        replace_cell [get_cells $name] [lindex $sizes $attempt-1]
+      } else {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      }
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "$tag: no access point on $name ($master), now [[$inst getMaster] getName] at attempt $attempt"
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+  }
+  error "reroute.tcl: pins without access after three attempts in $tag"
+}
