@@ -177,13 +177,7 @@ proc route_changed {tag} {
       error $message
     }
     remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    set before [snapshot]
     foreach name [lsort -unique $stuck] {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
@@ -194,20 +188,14 @@ proc route_changed {tag} {
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
       }
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
       puts "$tag: no access point on $name ($master), now [[$inst getMaster] getName] at attempt $attempt"
     }
+    # The legalizer may move neighbours too (with every other cell locked it
+    # left three cells off the site grid in the repair round of commit
+    # 81044ef), so each net whose cells changed or moved loses its wires.
     detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
     check_placement
+    destroy_changed $before
     global_connect
   }
   error "reroute.tcl: pins without access after three attempts in $tag"
