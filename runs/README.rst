@@ -28,6 +28,7 @@ Date       Level       Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 12-24      top         final   +0.152     0          +0.065     0         0      396,325      2026-12-24-closure
 12-24      tile        final   +0.951     0          +0.143     0         0      323,292      2026-12-24-port-registers
 12-24      top         final   +0.083     0          +0.051     0         0      394,900      2026-12-24-port-registers
+12-24      tile        final   +1.680     0          +0.141     0         0      328,657      2026-12-24-margins
 12-24      top         final   +0.087     0          +0.060     0         0      394,957      2026-12-24-port-registers
 =========  ==========  ======  =========  =========  =========  ========  =====  ===========  ==========================
 

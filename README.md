@@ -8,21 +8,27 @@ holds ten SRAMs, the load port, the register ring, the gain pass, one feeder a t
 
 <img src="runs/2026-12-24-port-registers/top_final.png" width="420" alt="routed top of the port-register pass: four tiles in a row at the north, SRAM rows below">
 
-The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release). The figures below come from the
-port-register pass of 2026-12-24 (runs/2026-12-24-port-registers): the tile built at commit 4f16c2d and the top
-rebuilt on its views, with its last stages rerun at f5ac62c. Both levels pass their full sign-off runs (SIGNOFF PASS,
-tile 28 and top 30 checks, each with `--record`, and 29 and 31 in a second run that compares the record), and `make signoff` passes all 12 of its steps. Nothing is left in
-`signoff/pending`.
+The latest release is 1.0, built from commit 0354451 (runs/2026-12-23-release); it passed both sign-off runs but
+missed two of the project's own checks, so it is not signed off. Release 1.1, one clean rebuild of both levels signed
+off, is not made yet.
+
+The main branch is between builds. The margins pass of 2026-12-24 (runs/2026-12-24-margins) changed the RTL of the
+tile's lanes, both SDCs and the flow of both levels. Its tile, built at commit 8e2b583, passes its full sign-off
+(SIGNOFF PASS, 28 checks with `--record`). The top has not yet been rebuilt on that tile: its last full flow and
+sign-off are those of the port-register pass (runs/2026-12-24-port-registers, the top of f5ac62c on the tile of
+4f16c2d: SIGNOFF PASS, 30 checks with `--record`, and `make signoff` 12 of 12 steps). The table names the build of
+each figure. Nothing is listed in `signoff/pending`.
 
 ## Targets and results
 
-All figures are from the port-register pass (runs/2026-12-24-port-registers): the tile from the build of 4f16c2d,
-the top, flat and own-check figures from the build of f5ac62c.
+Tile figures are from the margins pass (runs/2026-12-24-margins, the build of 8e2b583, sign-off with `--record`).
+Top, flat and own-check figures are from the port-register pass (runs/2026-12-24-port-registers, the top of f5ac62c
+on the tile of 4f16c2d), whose tile figures are given beside them where they differ.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +0.951 ns; top +0.087 ns (func), +0.509 ns (shift) | sign-off |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.143 ns; top +0.060 ns | sign-off |
+| Core clock at slow_1p08V_125C, 5% OCV, 0.25 ns uncertainty | 8.51 ns | tile +1.680 ns (8e2b583; +0.951 at 4f16c2d); top +0.087 ns (func), +0.509 ns (shift) | sign-off |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | tile +0.141 ns (8e2b583); top +0.060 ns | sign-off |
 | Flat timing across the tiles | setup and hold on every neighbour path | every path and boundary met in func and shift, least hold between tiles at fast 0.624 ns | `make flat-timing` |
 | Clock insertion and skew | at most 5.1 ns and 0.7 ns over every sink of both levels | 3.003 ns and 0.669 ns (flat, slow, OCV, common path credited) | `make clock-sinks` |
 | Tile clock pins | within 50 ps | 4 ps (flat) | `make clock-sinks` |
@@ -30,38 +36,51 @@ the top, flat and own-check figures from the build of f5ac62c.
 | SRAM clock lead | 0.3 +- 0.05 ns ahead of the register mean | 0.251 to 0.337 ns | `make clock-sinks` |
 | Fanout | at most 8 on every pin | none over at either level | sign-off |
 | Antennas, kit deck without diode credit | no gate over a ratio of 220 | 4 gates at ratios 200.0 to 201.2, none over 220 | `make antenna-strict` |
-| Static IR drop | 3% per rail, shared between levels | tile 0.261%, top 0.161%, sum 0.422% | sign-off, `make own-checks` |
+| Static IR drop | 3% per rail, shared between levels | tile 0.241% (8e2b583; 0.261% at 4f16c2d), top 0.161%, sum 0.422% at f5ac62c | sign-off, `make own-checks` |
 | Power | reported | 148.4 mW on the workload at typical | top sign-off |
 | Throughput | one ring every 16 cycles | 16.00 cycles over 96 rings, bit-exact | top bench `test=workload`, sign-off goal |
 | Scan shift, both clocks | 40 ns, every chain | every chain of both netlists, 0 mismatches | `make scan-sim` |
 | Four-state reset | no control output unknown after reset | none unknown | `make four-state` |
-| Tile cells | about 17,000 (ceiling 34,000) | 19,467 all, 18,461 without buffers, LANES = 3 | tile synthesis |
+| Tile cells | about 17,000 (ceiling 34,000) | 19,451 synthesized (8e2b583), 18,448 logic cells, LANES = 3 | tile sign-off |
 | Top's own cells | about 13,000 (ceiling 26,000) | 12,059 synthesized | top sign-off |
-| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | 585,859 and 4,982,597 um2 | sign-off goals |
-| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.62% and top 2.55% | `make own-checks` |
-| Utilization after routing | plan plus tolerance and 15% growth | tile 57.0%, memory band 64.0%, feeder band 64.9% | `make own-checks` |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS | sign-off |
+| Outline | tile at most 590,000 um2, top at most 5,000,000 um2 | tile 589,990 um2 (8e2b583; 585,859 at 4f16c2d), top 4,982,597 um2 (f5ac62c) | sign-off goals |
+| Channels, pin pairs, hold buffers | as in the plan | channels 19.68 um, 666 pin pairs aligned, hold buffers tile 4.44% (8e2b583) and top 2.55% | `make own-checks` |
+| Utilization after routing | plan plus tolerance and 15% growth | tile 57.5% (8e2b583), memory band 64.0%, feeder band 64.9% (f5ac62c) | sign-off, `make own-checks` |
+| Transition, slow corner | at most 1.0 ns on data, 0.4 ns on clocks (both SDCs since 8e2b583) | tile 0.858 ns data, 0.127 ns clock (8e2b583); top not yet built under them (1.985 ns data at f5ac62c) | sign-off, `scripts/worst_slews.tcl` |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (8e2b583); top SIGNOFF PASS (f5ac62c, old tile) | sign-off |
 
-Sizes: tile die 541.92 x 1081.08 um, top die 2375.04 x 2097.90 um. The runs behind each figure are in `runs/`.
+Sizes: tile die 543.84 x 1084.86 um since 8e2b583 (541.92 x 1081.08 um before), top die 2375.04 x 2097.90 um. The runs behind each figure are in `runs/`.
 
 ## Open items
 
-`signoff/pending` is empty. The port registers, open after three attempts in the closure pass, pass since the tile's
-clock tree got a root buffer at its `clk` port and its repair stage got delay stages and a port-branch trim on the
-extracted tile (runs/2026-12-24-port-registers). Weaknesses that stay listed:
+`signoff/pending` is empty. Open, from the margins pass (runs/2026-12-24-margins):
 
-- The SRAM leads span 0.251 to 0.337 ns; `u_gain3` is 1 ps inside the lower bound. The margin stage's own figure for
-  that lead was 0.310 ns, so its figures can be off by about 60 ps.
-- The margin stage buffers drivers within 7% of their load limit on the flow's extraction, the largest gap to
-  sign-off's seen on one build (6.3% over 984 nets). A larger gap on another build would pass the stage and fail
-  sign-off, as 3% did on the build of 4f16c2d.
-- The tile's `g_lane[2].u_lane.gain_reg[3]` drives 211 fF at a slow-corner slew of 1.32 ns through two
-  `sg13g2_buf_1`. It passes the electrical check and leaves +0.951 ns of setup.
+- The top has not been rebuilt on the tile of 8e2b583 and the flow changes of that pass. Two rebuilds stopped (the
+  incremental global route after 800 repair buffers, then 16 gcells over capacity, then antenna buffers without pin
+  access), each fixed at its cause; a third was running when the pass ended. Until it is built and signed off, the
+  SRAM leads, the load margin and the top's setup margin below are changed in the flow but not shown on a built top.
+- SRAM leads: the margin stage now reads them flat, by the clock sinks check's own procedures, and works in rounds on
+  its own extraction. On the top of f5ac62c (old tile) it closed in three rounds with stage and flat figures equal and
+  the leads at 0.273 to 0.314 ns; `u_gain3` stays 27 ps late with its chain at its fastest sizes.
+- Load margin: 1% (was 7%), since the flow's extraction equals sign-off's on the same database on every net; shown on
+  the databases of f5ac62c, not yet on a built top.
+- The top's worst func setup, +0.087 ns at f5ac62c on the gain pass (a 30-stage path over 686 um of the west
+  channel), is below the 0.17 ns wanted. Setup repair now runs with the test pins low and with margins of 0.15 and
+  0.30 ns; the result is open.
+- The tile's die is sized from its cell area and is now 589,990 um2, 10 um2 under the outline limit of 590,000.
+- The tile's `clk` port registers lie 43 ps from the mean in the tile's own sign-off (34 ps before); the flat figure,
+  limited to 50 ps, is not measured on the new tile yet.
+
+Fixed in that pass: the tile's lane gain registers, which synthesis had merged into one copy in lane 2 (211 fF at
+1.32 ns of slew), are kept per lane, and both SDCs carry transition limits.
 
 ## RTL freeze
 
 The RTL is frozen at commit 873fdf6. Its sign-off run passes the bench, gate-level simulation, equivalence, RTL
-comparison and crossing checks. Later RTL changes need a reason from a report, a review or a failing test.
+comparison and crossing checks. Later RTL changes need a reason from a report, a review or a failing test. Since the
+freeze: `(* keep *)` on the lane gain register in `rtl/lane.sv` (commit 8e2b583), with the tile's sign-off setup report
+of 4f16c2d as its reason (its worst path started at the one merged copy); the tile's sign-off of 8e2b583 passes bench,
+gate-level simulation, equivalence and mutants with it.
 
 ## Layout of the repository
 
