@@ -28,11 +28,14 @@ Run                                                        Result
 tile from an empty build folder to its views, 8e2b583      about 30 min on 15 cores; final slack at
                                                            slow +1.870 ns, hold at fast +0.150 ns
                                                            (flow's own figures)
-tile sign-off, 8e2b583                                     SIGNOFF FAIL on ``record`` only: every
-                                                           figure moved (setup 0.951 to 1.680 ns)
+tile sign-off, 8e2b583                                     SIGNOFF FAIL on ``record`` only: 14 of 15
+                                                           figures within tolerance, setup 0.951 to
+                                                           1.680 ns outside it
 tile sign-off ``--record``, 8e2b583 views                  SIGNOFF PASS, 28 checks
-top margin stage, three rounds on the top of f5ac62c       closed in round 3 (table below)
-(old tile), main's margin.tcl of 544ef6b
+tile sign-off, record compared                             SIGNOFF PASS, 29 checks
+top margin stage, three rounds on the top of f5ac62c       closed in round 3 (table below); round 1
+(old tile)                                                 ran the stage of 8e2b583, rounds 2 and 3
+                                                           later edits, round 3 that of 544ef6b
 top from synthesis, 544ef6b                                stopped: the incremental global route after
                                                            repair ran over 40 min; stopped by hand
 top from route, 3923956                                    stopped: the full global route after repair
