@@ -14,7 +14,8 @@ the build of commit 81044ef on that tile's views. "Before" figures come from the
 Status at the end of the pass: the tile is rebuilt and signed off (SIGNOFF PASS, 28 checks with
 ``--record``). The top on the new tile views has not yet been through its full flow: two
 rebuilds stopped in the route and repair stages on congestion and on pins without access
-(below), each fixed at its cause, and the third rebuild was still running when the pass ended.
+(below). The third rebuild stopped in the repair round too, when the detailed router, run again in
+the session in which it had failed on pins without access, aborted at its end.
 No top figure of this pass is signed off, so the README's top figures stay those of the
 port-register pass, and release 1.1 (one clean rebuild of both levels, signed off) is still to
 be made.
@@ -42,7 +43,10 @@ top from route, 3923956                                    stopped: the full glo
                                                            left 16 gcells over capacity (GRT-0116)
 top from placement, 737b439                                route passed (0 gcells over); the repair
                                                            round stopped on DRT-0073 and then DPL-0033
-top from the repair round, 42ace32                         running at the end of the pass
+top from the repair round, 42ace32                         stopped: the retry resized the two antenna
+                                                           buffers and legalized, and its detailed
+                                                           route aborted (signal 6 in
+                                                           ``drt::io::Writer::updateDbAccessPoints``)
 ``.ci/run`` on a clean clone of 544ef6b                     10 passed, 0 failed, 5.7 min
 =========================================================  ==========================================
 
@@ -241,6 +245,10 @@ Changes the limits brought with them
 - The repair round's antenna buffers in ``u_feeder2`` had no pin access (DRT-0073). The retry that
   the fix stage had for this moved into the shared reroute procedures (81044ef); its legalization
   with every other cell locked then left three cells off the site grid (DPL-0033), so it now
-  legalizes with the neighbours free and reroutes every net whose cells moved (42ace32).
+  legalizes with the neighbours free and reroutes every net whose cells moved (42ace32). With that,
+  the router run again in the same session aborted at its end (signal 6 while writing access
+  points to the database). Open: a retry in a fresh session, from a database written before the
+  route, or antenna buffers placed where their input has access, so that the failure does not
+  arise.
 - The tile's die is sized from its cell area: the 32 kept registers took it from 585,859 to
   589,990 um2, 10 um2 under the specification's 590,000.

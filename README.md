@@ -57,7 +57,8 @@ Sizes: tile die 543.84 x 1084.86 um since 8e2b583 (541.92 x 1081.08 um before), 
 
 - The top has not been rebuilt on the tile of 8e2b583 and the flow changes of that pass. Two rebuilds stopped (the
   incremental global route after 800 repair buffers, then 16 gcells over capacity, then antenna buffers without pin
-  access), each fixed at its cause; a third was running when the pass ended. Until it is built and signed off, the
+  access), each fixed at its cause; the third stopped in the repair round when the detailed router, run again in the
+  session in which it had failed on pins without access, aborted. That retry is open (runs/2026-12-24-margins). Until it is built and signed off, the
   SRAM leads, the load margin and the top's setup margin below are changed in the flow but not shown on a built top.
 - SRAM leads: the margin stage now reads them flat, by the clock sinks check's own procedures, and works in rounds on
   its own extraction. On the top of f5ac62c (old tile) it closed in three rounds with stage and flat figures equal and
