@@ -203,14 +203,15 @@ The two resets are independent. Each is asserted asynchronously and
 released through a two-flop synchronizer in the top, and again in each
 tile.
 
-============  ========  ========================  =========================================
+============  ========  ========================  ===============================================
 Reset         Domain    Held low for at least     After release
-============  ========  ========================  =========================================
-rst_n         clk       160 ns (19 clk periods)   ``load_ready`` rises 11 or 12 ``clk`` edges
-                                                  after ``rst_n`` rises
-ring_rst_n    ring_clk  160 ns (4 ring_clk        ``ring_in_ready`` rises 7 or 8 ``ring_clk``
-                        periods)                  edges after ``ring_rst_n`` rises
-============  ========  ========================  =========================================
+============  ========  ========================  ===============================================
+rst_n         clk       160 ns (19 clk periods)   the 11th or 12th ``clk`` edge after ``rst_n``
+                                                  rises is the first that can take a word
+ring_rst_n    ring_clk  160 ns (4 ring_clk        the 7th or 8th ``ring_clk`` edge after
+                        periods)                  ``ring_rst_n`` rises is the first that can
+                                                  take a byte
+============  ========  ========================  ===============================================
 
 The minimum length is derived in *Specification of the clutter generator*,
 section Resets. It lets the other domain's synchronizer see the reset with
@@ -222,13 +223,13 @@ runs/2026-12-24-port-registers.
 The resets may be asserted and released in any order, alone or together.
 At power-up both are held low for at least 160 ns with both clocks running.
 
-After ``rst_n`` is released, the scenario processor must abandon any burst
-that the reset cut and leave ``load_valid`` low for at least one cycle
-before its next command, because the loader drops words until it sees that
-idle cycle. The scene memories keep their contents through a core reset,
-but the dwell header returns to zero, so a header must be loaded again
-before the next run command. Only the part of a burst that the reset cut
-needs resending.
+After ``rst_n`` rises, the source holds ``load_valid`` low for at least one
+``clk`` cycle before its next command (a cycle before ``load_ready`` rises
+counts), because the loader drops the words of a burst that the reset cut
+until it sees that idle cycle. The scene memories keep their contents
+through a core reset, but the dwell header returns to zero, so a header
+must be loaded again before the next run command. A load burst that a core
+reset cuts, of any op, must be sent again whole from its command word.
 
 After ``ring_rst_n`` is released, SHIFT reads 6 again. A frame cut by the
 reset is dropped whole and must be sent again.

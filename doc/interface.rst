@@ -75,6 +75,10 @@ bits, and within a lane the real part in the low 24 bits and the
 imaginary part in the high 24 bits. The velocity broadcast is packed as
 the first word of the dwell header (bits 47 to 0).
 
+The top releases the tile's ``rst_n`` and ``ring_rst_n`` on their own
+clocks, and a tile takes its first input at the third edge of that clock
+after the pin rises.
+
 Timing at the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -178,6 +182,9 @@ pending copy is kept, so a second run command with no header between
 repeats the same dwell. A run command waits with ``load_ready`` low while
 a gain pass or a run is active, while the ring domain is in reset, and
 after either reset until the control set has been received and applied.
+The core sees ``ring_rst_n`` fall two ``clk`` edges late (three with a late
+synchronizer), so a run command taken by then can still start, with the
+SHIFT value in force.
 
 A run sweeps ``G`` pulse groups of ``LANES`` pulses. For group ``g`` the
 broadcast pulse index is ``first + g * LANES`` (modulo 2^20), and lane
@@ -234,12 +241,14 @@ Register ring
 -------------
 
 The ring carries bytes through a chain of nodes: the top's node (hop 0),
-then tiles 0 to 3 (hops 1 to 4), and back to ``ring_out``. Each node adds
-one ``ring_clk`` register stage. A frame is a run of bytes with valid high
-in consecutive cycles, and a source leaves at least one idle cycle
-between frames. A node starts a frame only on a valid byte that follows
-a cycle without one, and after its reset it must first see such an idle
-cycle, so a frame cut by a reset is dropped whole.
+then tiles 0 to 3 (hops 1 to 4), and back to ``ring_out``. The top adds
+three ``ring_clk`` register stages (entry, its node, return) and each tile
+two, so a byte leaves ``ring_out`` 11 ``ring_clk`` cycles after it entered.
+A frame is a run of bytes with valid high in consecutive cycles, and a
+source leaves at least one idle cycle between frames. A node starts a
+frame only on a valid byte that follows a cycle without one, and after
+its reset it must first see such an idle cycle, so a frame cut by a reset
+is dropped whole.
 
 ====  ===========================================================
 Byte  Content
@@ -253,8 +262,10 @@ Byte  Content
 3+    passed on unchanged
 ====  ===========================================================
 
-A frame shorter than three bytes does nothing. An address with bits 6:4
-set, or with no register, reads zero and ignores writes.
+A frame shorter than three bytes reads and writes nothing and is passed
+on like any other frame. An address with bits 6:4 set, or with no
+register, reads zero and ignores writes. Bits not listed in the register
+tables below read zero and ignore writes.
 
 ``ring_in_ready`` is low while any node is in reset and for 4 ``ring_clk``
 cycles after the top's ring reset synchronizer releases. After a ring
@@ -270,13 +281,16 @@ Address  Name     Access  Reset  Bits
 =======  =======  ======  =====  ===================================================
 0        ID       R       0xC6   constant
 1        SHIFT    R/W     0x06   2:0 output shift, applied between runs
-2        STATUS   R       0x00   0 run active, 1 gain pass active, 2 header loaded
-                                 since the last run command, 3 control set applied
+2        STATUS   R       0x00   0 sweep active (clear during the gain pass),
+                                 1 gain pass active, 2 header loaded since the
+                                 last run started, 3 control set applied
 =======  =======  ======  =====  ===================================================
 
 STATUS bits are registered in the core and synchronized one bit at a time,
 so they can lag the core by one ``clk`` cycle and up to three ``ring_clk``
-cycles.
+cycles. Bits 0 and 1 are synchronized separately, so a read in the
+``ring_clk`` cycle in which the gain pass ends can show both clear or both
+set.
 
 Registers of a tile (hops 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,10 +340,16 @@ Event                     Outcome
 either reset              both halves of every crossing between the clocks
                           are cleared.
 ``rst_n`` rises           ``load_ready`` rises 8 clk cycles after the top's
-                          synchronizer releases. The loader then drops words
-                          until ``load_valid`` has been low for one cycle,
-                          so the source abandons a cut burst and leaves an
-                          idle cycle before its next command.
+                          synchronizer releases. If ``load_valid`` is high
+                          when the core's synchronous reset begins (two clk
+                          edges after ``rst_n`` falls, three with a late
+                          synchronizer), the loader drops words until
+                          ``load_valid`` has been low for one cycle, in the
+                          reset or after it. After
+                          ``rst_n`` rises, the source holds ``load_valid``
+                          low for at least one clk cycle before its next
+                          command (a cycle before ``load_ready`` rises
+                          counts).
 ``ring_rst_n`` rises      ``ring_in_ready`` rises 4 ring_clk cycles after
                           the top's synchronizer releases. The SHIFT value
                           is sent to the core again.
@@ -343,16 +363,18 @@ spare.
 Where requests meet
 -------------------
 
-=====================================  ==========================================
-Meeting                                Outcome
-=====================================  ==========================================
-loader write and feeder or gain pass   the loader waits (``load_ready`` low)
-on one memory
-header while one is pending            the new header overwrites the pending one
-run command while a run is active      waits until the run and its last memory
-                                       access are done
-ring write of SHIFT during a run       applied after the run
-two ring frames                        cannot meet; each node handles one frame
-                                       at a time in stream order
-error event and clear in one cycle     the event wins and the bit stays set
-=====================================  ==========================================
+===================================================  ==========================================
+Meeting                                              Outcome
+===================================================  ==========================================
+loader write and feeder or gain pass on one memory   the loader waits (``load_ready`` low)
+header while one is pending                          the new header overwrites the pending one
+run command while a run is active                    waits until the run and its last memory
+                                                     access are done
+ring write of SHIFT during a run                     applied after the run, before the next
+                                                     run starts
+SHIFT value reaching the core as a run starts        the run uses the old or the new value,
+                                                     and one value throughout
+two ring frames                                      cannot meet; each node handles one frame
+                                                     at a time in stream order
+error event and clear in one cycle                   the event wins and the bit stays set
+===================================================  ==========================================

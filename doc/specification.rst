@@ -620,8 +620,8 @@ Core reset alone
 A core reset empties the tile pipelines, the loader, the gain pass, the
 sequencer, the output stage and the FIFO, returns both header copies to
 zero and clears the tile error bits. ``load_ready`` and ``out_valid`` fall at
-once. The memory contents are kept, and because a run always redoes the gain
-pass, only records or phases of a cut load burst need to be sent again.
+once. The memory contents are kept. A load burst that a core reset cuts, of
+any op, must be sent again whole from its command word.
 After the release the loader drops words until ``load_valid`` has been low
 for one cycle, and the tail of a cut burst is not decoded as commands.
 
@@ -641,7 +641,9 @@ not taken as a new frame.
 
 A run in progress continues with its SHIFT value. A run command waits while
 the ring domain is in reset, and the resent SHIFT value is applied between
-runs.
+runs. The core sees ``ring_rst_n`` fall two ``clk`` edges late (three with a
+late synchronizer), so a run command taken by then can still start, with the
+SHIFT value in force.
 
 Both resets
 ~~~~~~~~~~~
